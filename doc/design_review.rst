@@ -1,0 +1,137 @@
+Capim-TD design review
+======================
+
+The plan was read against the requirements before any design work, with concrete
+cases worked through it, and the faults below were found. Each row gives the
+failing case, its severity, the fix that the specification adopts and the test or
+run that covers it. Bench runs are named by their ``+test=`` argument. Later
+findings are added in the same form, below the first nine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - ``ras_ready`` registered at the edge. Beat X is shown in cycle t and taken
+       at the edge ending it, but the block learns of this only from the register
+       loaded at that edge, so it must drop valid every other cycle. The raster
+       rate halves to two records per cycle.
+     - serious
+     - ``ras_ready`` is the one unregistered input. It drives the output
+       register's load enable and the output queue's read directly.
+     - ``raster`` (ready high for a busy stretch, a full beat every cycle; then
+       random ready); ``workload`` rate; placed timing of the ``ras_ready`` paths.
+   * - R2
+     - The port compared a group's payload slot with the last slot it sent. At
+       light load every group gets slot 0, so group 16 reaches cluster 0 with the
+       slot it already holds, no payload is sent and the cluster runs group 16 with
+       group 0's payload. Also straight after a reset.
+     - serious
+     - Payload need is decided at dispatch from a 16-bit mask per group of the
+       clusters that already have its payload.
+     - ``slot_reuse`` (single-batch groups at light load, after reset too), payload
+       checked for every batch in every run.
+   * - R3
+     - A zero-task result took a payload slot but makes no batch, so no last
+       record frees it. 256 such results deadlock the export link.
+     - serious
+     - A zero-task result takes no slot and its payload beats are dropped.
+     - ``culled`` (300 zero-task results with payloads, then traffic); zero counts
+       in ``workload``; the Murphi message model.
+   * - R4
+     - The group was marked arrived at the ring write, before its payload reached
+       the single-port store, where reads win. Under load the allocator read the
+       slot with the second payload beat still waiting, and clusters got half of
+       an old payload.
+     - serious
+     - A group is marked arrived only once its last payload beat is in the store.
+     - ``payload_delay`` (payload beats delayed, a backlog of reads); every payload
+       byte checked in every run.
+   * - R5
+     - A cluster sends one completion twice. The second rewrites the word and sets
+       the done bit again, so 512 batches later the slot's next owner retires
+       before it completes, a cluster gets 33 credits and a stale last flag frees a
+       live payload slot.
+     - serious
+     - An issued vector; a completion is accepted only for a slot that is issued
+       and not done, otherwise dropped, flagged and counted.
+     - ``bad_completions`` (duplicate, stray, early and same-cycle completions;
+       counter and status read over APB); Murphi pipeline model.
+   * - R6
+     - Eight upright banks in a row in the north third need 150.3 um against a
+       144 um core before any logic, with most pin edges facing a neighbour's
+       obstruction.
+     - serious
+     - Payload banks in columns beside the port strips; ring and scoreboard banks in
+       facing pairs sharing one pin channel of at least 8 um; the fit is checked by
+       arithmetic before placement.
+     - Trial placement run with macros placed by script, layout picture, and the
+       floorplan check in CI.
+   * - R7
+     - The outline came from synthesized area at exactly 56%, leaving nothing for
+       port buffers, hold buffers, taps and the tree, or for the 8 to 24% growth
+       from netlist to routing. The final drop would land near 59 to 65%.
+     - serious
+     - The outline is fixed at RTL freeze from the base's routed area plus the final
+       drop's logic, over 0.56. Utilization is measured on the routed database.
+     - First routed pass of the base (not run yet).
+   * - R8
+     - About 55 mW in 0.03 mm2. With one feed point per bump at 50 um per rail the
+       thin M9 drops about 2.7%, over the 2% limit.
+     - serious
+     - Each bump fed over its pad footprint, each rail's bumps at most 40 um apart,
+       payload banks apart.
+     - Sign-off power and IR on the first routed pass (not run yet).
+   * - R9
+     - The edge payload sender served only ports whose queue head needed a payload.
+       With 16-batch groups and 32-byte payloads each edge needs two three-cycle
+       broadcasts per group, 2.67 batches per cycle.
+     - serious
+     - The sender keeps a queue of deliveries and broadcasts each group to every
+       port on its edge holding a marked batch of it; a delivery stays open while
+       the group is still being dispatched to that edge.
+     - Reference model rates per group size; ``group_sizes``; ``workload`` rate.
+   * - L1
+     - Legal zero-task results behind a 2^22-task group reach sequence 516 while the
+       head is still at 4. The plan flagged the result as outside the window, so
+       it was lost (the head then waits forever) or overwrote entry 4.
+     - serious
+     - A result 512 or more ahead of the head waits at intake with ``exp_ready``
+       low. The 255-sequence rule means this cannot deadlock.
+     - ``window`` (a 4,096-batch group followed by 600 zero-task results).
+   * - L2
+     - The idle bypass still wrote the ring and set the arrived bit after the head
+       had passed. When the head came back 512 groups later it read the old entry
+       before result 512 arrived.
+     - serious
+     - A bypassed group is never written into the ring and never sets a present or
+       arrived bit.
+     - ``window`` (a ring wrap after a bypass with result 512 delayed); Murphi
+       message model.
+   * - L3
+     - After a core reset alone, a cluster still running old slot 5 completes it and
+       the completion is taken for the new batch in slot 5.
+     - serious
+     - The interface requires clusters to drop all batches and completions before
+       ``rst_n`` is released.
+     - ``reset_core`` (cluster models drop their work, as required).
+   * - L4
+     - The bypass sent a group's batches before its payload beats had crossed the
+       export link, and the payload sender sent an earlier group's bytes.
+     - serious
+     - A valid bit per export payload beat in each payload buffer entry; a payload
+       beat is sent only when its bytes are present.
+     - ``payload_delay`` (gaps after the header on an idle block).
+   * - L5
+     - A completion sent on the wrong port for an issued slot returns its credit to
+       the wrong cluster.
+     - minor
+     - None. Guarding it needs the dispatch cluster of every slot (2,048
+       flip-flops), and a cluster that misroutes completions is already broken.
+       The interface states the limitation.
+     - Not tested.

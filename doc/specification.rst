@@ -1,0 +1,349 @@
+Capim-TD specification
+======================
+
+Capim-TD is the mesh-task distributor of one shader engine. A GPU carries six,
+each feeding 16 compute clusters. The block takes amplification-group results
+from the export fabric out of order, restores their order, gives each group its
+range in the draw's mesh-task index space, cuts the ranges into batches of up to
+32 tasks and sends the batches to the clusters. Clusters complete batches out of
+order, and the block releases them to the raster front end in batch order.
+
+The block is ``capim_td``, one flat level in ASAP7, clocked at 937.5 MHz
+(``core_clk``, 1066.6 ps), with 16 SRAM macros and about 48,000 placed
+instances. It comes in two revisions that share the outline, the pins and the
+targets: ``base``, with round-robin cluster choice, and ``final``, with the
+occupancy-weighted choice of the final RTL drop.
+
+What is seen at the ports and registers, with every format, is in the Capim-TD
+interface. This page explains how the block works inside and why.
+
+Normal operation
+----------------
+
+A draw record arrives on the command link and waits in an eight-entry FIFO.
+Results of the draw's groups arrive on the export link, one 128-bit beat per
+cycle: a header with the group's sequence number, task count and payload length,
+then up to two payload beats. Intake gives each result with tasks a payload
+slot, writes the payload into the payload store and the header into the reorder
+ring, and marks the group arrived once its last payload beat is in the store.
+
+The ring head advances over arrived groups in sequence order, up to ``LANES``
+groups a cycle, and hands them to the allocator. The allocator reads each
+group's payload into its payload buffer, computes the group's first task index
+from the draw's base (a prefix sum over the draw's earlier groups), and cuts the
+group into batches of 32 tasks, the last one shorter. It emits ``LANES`` batches
+per cycle, each with the next batch index.
+
+The cluster choice gives every batch of the cycle a different cluster that holds
+a credit and has room in its port queue. The crossbar carries the batches in two
+register stages, one at the centre and one at each long edge, into the port
+queues. A batch that is its cluster's first of the group is marked, and the edge
+payload sender broadcasts the group's payload to every port on its edge that
+holds a marked batch of the group, ahead of the batch.
+
+Clusters send completions on their own ports. The completion FIFOs at the edges
+feed per-bank write arbiters at the centre, which write the completion into the
+scoreboard and set its done bit. Each cycle the retirement loop counts the done
+slots in a row at its pointer, up to eight, and moves the pointer past them. The
+retired records are read from the scoreboard into the output queue, and leave
+four to a raster beat. Their credits return to the choice logic, and the last
+batch of each group frees the group's payload slot.
+
+Units and pipeline
+------------------
+
+The units and the signals between them are listed in Capim-TD units and
+internal interfaces. Their placement on the die is given under Floorplan below.
+
+The latency path, with the block idle, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - stage
+   * - 0
+     - header beat transferred into the export link register
+   * - 1
+     - header decoded and classified, payload slot taken, idle bypass to the group stream
+   * - 2
+     - group stream register; group enters the allocator's window with its first task index
+   * - 3
+     - batch cut into lanes, batch slot assigned
+   * - 4
+     - cluster choice from registered credits and queue counts
+   * - 5
+     - marking and centre crossbar register
+   * - 6
+     - edge crossbar register
+   * - 7
+     - port queue; edge sender opens the payload delivery
+   * - 8 to 10
+     - payload buffer read to the edge, then payload beats
+   * - 11
+     - batch beat at the port
+
+The detailed stage count of the built RTL, and the measured figure, are given in
+the verification section.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 16 50
+
+   * - memory
+     - macros
+     - organisation
+     - access
+   * - reorder ring
+     - 4 x ``fakeregfile_128x64``
+     - 512 entries
+     - Sequence ``s`` is in bank ``s[1:0]``, row ``s[8:2]``. One write per cycle
+       from intake. Each cycle the head reads up to four consecutive entries,
+       which lie in four different banks.
+   * - payload store
+     - 4 x ``fakeram_256x64``
+     - 256 slots of 32 bytes
+     - Slot ``k`` is row ``k`` of every bank, bytes ``8b`` to ``8b+7`` in bank
+       ``b``. An export payload beat writes two banks. A read takes the whole
+       slot in one cycle, once per group. Reads win, and writes wait in a
+       two-beat buffer.
+   * - scoreboard
+     - 8 x ``fakeregfile_64x64``
+     - 512 batch slots
+     - Slot ``i`` is in bank ``i[2:0]``, row ``i[8:3]``. One completion write per
+       bank per cycle through a 16-way round-robin arbiter. Retirement reads the
+       eight slots at its pointer, which lie one in each bank.
+
+Neither the ring nor the scoreboard ever reads and writes one row in the same
+cycle. A ring row is written only for a sequence that is not present and read
+only once it has arrived. A scoreboard row is written only while its slot is
+issued and not done, and read only once it is done. Assertions in the RTL hold
+both rules, so the macros' behaviour in that case never matters. Our own models
+of the regfiles return the old row.
+
+Ring word
+    ``[36:14]`` task count, ``[13:6]`` payload slot, ``[5:0]`` payload bytes;
+    ``[63:37]`` zero.
+
+Scoreboard word
+    ``[42:39]`` cluster (the completion port), ``[38:31]`` payload slot, ``[30]``
+    last, ``[29:25]`` task count minus one, ``[24:13]`` primitive count,
+    ``[12:0]`` output pointer; ``[63:43]`` zero.
+
+The remaining formats (command records, export beats, batch and payload beats,
+completions and raster records) are given in the interface document.
+
+Protocol decisions
+------------------
+
+Order restoration
+    The ring holds 512 sequence numbers from the head. The export fabric keeps to
+    the 255-sequence rule of the interface, which bounds the distance of a
+    delivered result from the oldest undelivered one, not from the head. A legal
+    stream can therefore put a result 512 or more ahead of the head, for example
+    when group 0 has 2^22 tasks and the following zero-task groups arrive in order.
+    Such a result waits at intake with ``exp_ready`` low until the head has moved.
+    It cannot deadlock: the head waits only for an undelivered result, and every
+    result more than 255 beyond that one is still undelivered too. A result more
+    than 32,767 behind the head is stale, and one whose sequence is already
+    present is a duplicate. Both are dropped and counted.
+
+Payload slots
+    A result with tasks takes a payload slot at intake and keeps it until the
+    record of its group's last batch retires, because until then a cluster may
+    still run a batch that refers to the slot. A result with zero tasks makes no
+    batch, so it takes no slot and its payload beats are dropped. Otherwise its
+    slot would never be freed, and 256 such results would stop the export link.
+    Under the 255-sequence rule at most 255 slots are held by results beyond the
+    oldest missing one, so that result always finds a slot once retirement frees
+    the slots of the groups before it.
+
+Payload delivery
+    Whether a batch needs its group's payload sent first is decided at dispatch,
+    from a 16-bit mask per group of the clusters that already have it, and never
+    by comparing slot numbers, since slots are reused. The edge payload sender
+    keeps a queue of deliveries and broadcasts each group's payload once to every
+    port on its edge that holds a marked batch of it. Round-robin order puts
+    consecutive batches of a group on consecutive clusters of one edge, so one
+    broadcast serves a whole group of up to eight batches on that edge. A delivery
+    stays open while batches of its group are still being dispatched to that edge,
+    and closes when the group's last batch has passed, when no batch of it came in
+    the last cycle, or when all eight ports are in it.
+
+    Each payload buffer entry has a valid bit per export payload beat. The sender
+    sends a payload beat only when the export beats that hold its bits have
+    arrived. This matters for the idle bypass, where a group's batches can reach
+    the ports before its payload beats have crossed the export link.
+
+Idle bypass
+    The ring and the payload store cost about four cycles on the latency path. When
+    the block is idle and a header arrives for the head sequence, intake hands the
+    group straight to the allocator, and its payload beats go straight to a
+    payload buffer entry. Such a group is never written into the ring or the
+    payload store, and it never sets a present or arrived bit. A stale arrived bit
+    left behind by a bypassed group would be taken for group ``s + 512`` one ring
+    turn later.
+
+Completions
+    A scoreboard word is written once, when the completion is accepted. It holds
+    the cluster number (the port it came in on), the primitive count and the
+    output pointer, and the fields that retirement needs from dispatch (payload
+    slot, last batch of the group, task count), which the cluster echoes from the
+    batch beat. Credits return to the recorded cluster, and the payload slot is
+    freed when a record with ``last`` set retires.
+
+    A 512-bit issued vector is set at dispatch and cleared at retirement. A
+    completion is accepted only for a slot that is issued and not done, and any
+    other is dropped, flagged in ``STATUS`` and counted. Without this check a
+    duplicated completion would set a done bit for the slot's next owner 512
+    batches later, which would then retire before it completed. The check is made
+    where the bank arbiter grants the write, one grant per bank per cycle, so two
+    completions for one slot in one cycle are taken one after the other and the
+    second finds the slot done.
+
+    The echoed fields and the port number are trusted. A completion sent on the
+    wrong port for an issued slot returns its credit to that port's cluster. This
+    is a known limitation: guarding it needs the dispatch cluster of all 512 slots
+    (2,048 flip-flops), and a cluster that misroutes completions is already
+    broken.
+
+Credits and slots
+    Each cluster holds 32 credits, 512 in all, one per scoreboard slot. A credit is
+    taken at dispatch and returned at retirement, so at most 511 batches are
+    dispatched and not retired when the next one is chosen, and its slot
+    (batch index modulo 512) was freed by retirement at least one batch earlier.
+
+Core reset and the clusters
+    A core reset restarts batch slots, payload slots and credits. Clusters must
+    drop all their batches and completions before ``rst_n`` is released. A bench
+    that resets its cluster models together with the block would not show what
+    happens otherwise: an old completion for slot 5 would be taken for the new
+    batch in slot 5.
+
+Throughput
+----------
+
+Batches retire to the raster output at four records per beat, so the rate can
+never pass four batches per cycle, whatever ``LANES`` is. The cluster ports carry
+16 beats per cycle in all. A group of ``B`` batches costs ``B`` batch beats and,
+for up to 16 clusters, one payload delivery each (three beats for 32 bytes), so
+groups of 4 to 16 batches with full payloads load the ports most: each such batch
+costs four port beats, and 16 ports give exactly four batches per cycle. The
+export link carries one beat per cycle and a result with 32 bytes of payload
+takes three, so small groups alone cannot fill the lanes.
+
+Mixed-count workload
+    The workload is fixed here and is not tuned. Draws have 32 to 256 groups
+    (uniform), a random 32-bit ``task_base`` and consecutive ``draw_id`` values.
+    Group task counts are zero for 10% of groups, uniform 1 to 32 for 15%, 33 to
+    256 for 25%, 257 to 512 for 35% and 513 to 2,048 for 15%. Payload lengths are
+    uniform 0 to 32 bytes with random bytes. The fabric picks at random among the
+    undelivered results at most 255 sequence numbers ahead of the oldest
+    undelivered one, offers a beat in 95% of cycles, and leaves an idle cycle
+    between a result's beats in 5% of cycles. Clusters complete each batch after a
+    uniform random 40 to 160 cycles from its batch beat, so credits bind at times.
+    The run is split into 2,000-cycle phases, and in every fourth phase
+    ``ras_ready`` is low in a random one of 16 cycles. The rate is measured as
+    raster records per 1,000 cycles over 20,000 cycles from cycle 4,000 after
+    reset. The offered work exceeds what the block can take.
+
+The requirement is at least seven eighths of ``LANES`` batches per cycle on this
+workload. The rate for each group size and the workload's rate from the
+reference model, and the figure measured by the bench, are given in the
+verification section.
+
+Choice of LANES
+---------------
+
+Since the raster output caps the rate at four, a ``LANES`` of 5 or 6 cannot reach
+seven eighths of its lane count (4.4 and 5.3 batches per cycle). Only 3 and 4 can
+be chosen. The choice between them is set by trial synthesis, as the one nearer
+to 48,000 placed instances, and is recorded under Size below.
+
+Clocks, resets and test
+-----------------------
+
+``core_clk`` enters at ``clk`` on the north edge's centre, and ``apb_clk`` at
+``pclk`` on the south edge. The two are asynchronous. The only crossing is the
+APB handshake in ``ctd_ctrl``: a request level and an acknowledge level, each
+through a two-flop ``ctd_sync``, qualify the address, write data and read data
+registers, which are held stable while the handshake is open. The constraints
+bound these held buses with a maximum delay of one core period, and the core
+reset flag crosses to ``apb_clk`` through a ``ctd_sync`` of its own.
+
+The clock tree is balanced across the die, so that the port registers on both
+long edges land within 5% of the period (53 ps) of the mean clock arrival. The
+macros' clock pins are leaves of the same tree, joined after it is built, so that
+their 50 ps of hold is met by clocking rather than by delay cells where that
+works.
+
+Resets are synchronous, because the kit's scan flip-flops have no asynchronous
+reset. ``rst_n`` enters a register and then a pipelined tree of replicated reset
+registers, one per unit group, and ``presetn`` does the same in ``apb_clk``. The
+reset lengths and what each reset does are given in the interface document. The
+64-cycle minimum of ``rst_n`` is set by the APB side: it must see the core reset
+through its synchronizer (up to three ``pclk`` cycles, 32 core cycles), drop any
+request in flight, and have that drop seen in ``core_clk`` before the core leaves
+reset.
+
+Scan is full. The kit's scan flip-flop (``SDFH``) has only an inverted output, so
+chains invert. There are 16 chains, 15 in ``core_clk`` and one in ``apb_clk``,
+stitched by placement after global placement. No chain crosses a clock domain,
+and no chain ends on a synchronizer's first stage. Every clock gate is an ICG
+cell whose test enable is driven by ``scan_en``, so every register is clocked in
+shift. The SRAMs are not on the chains. The ``shift`` mode holds ``scan_en`` high
+by case analysis and the ``func`` mode holds it low.
+
+Floorplan
+---------
+
+The outline is a 1.4:1 rectangle with the west and east edges long, because those
+edges carry 2,352 of the block's pins (16 clusters of 97 output and 50 completion
+pins). Cluster 0 and cluster 8 are at the north end.
+
+.. code-block:: text
+
+                      north: clk, rst_n, cmd_*, exp_*
+      +--------------------------------------------------------------+
+      |       |     |  intake, ring head           |     |       |
+      | port  | PS0 |  RR0 ch RR1    RR2 ch RR3    | PS2 | port  |
+      | strip | PS1 |  payload buffer              | PS3 | strip |
+      | clu0  |-----+  allocator, cluster choice,  +-----| clu8  |
+      |  to   |        credits, crossbar root            |  to   |
+      | clu7, |        bank arbiters, done vector,       | clu15,|
+      | cmp0  |     SB0 ch SB1  SB2 ch SB3               | cmp8  |
+      |  to 7 |     SB4 ch SB5  SB6 ch SB7               | to 15 |
+      |       |        retirement, output FIFO, control  |       |
+      +--------------------------------------------------------------+
+               south: ras_* (centre), apb_*, pclk, presetn, scan_*
+
+The fit arithmetic, the macro positions and the pin plan follow from the
+floorplan script and are recorded in the trial placement's run record.
+
+Power grid
+----------
+
+Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps with a macro
+grid that joins the banks' M4 pins, and a mesh on M8 and M9 joined to M6 through
+M7. The block is fed at M9 through a bump array. Each bump is fed over its pad
+footprint on the M9 straps, never at one point, because M9 is thin, and each
+rail's bumps are at most 40 um apart. The static drop is at most 2% per rail with
+3.0 mW per payload bank, 2.5 mW per ring bank and 2.0 mW per scoreboard bank
+(38 mW for the macros alone), so the payload banks are not packed against each
+other.
+
+Size
+----
+
+The planned size of the base is about 48,000 placed instances. Trial synthesis
+counts are recorded here once measured.
+
+Verification
+------------
+
+The reference model and the testbench come from this page and the interface
+document. The results are recorded once measured.

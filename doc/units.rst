@@ -1,0 +1,181 @@
+Capim-TD units and internal interfaces
+======================================
+
+This page fixes the signals between the units of ``capim_td``, so that each unit
+can be written and tested on its own. The Capim-TD specification explains why
+the units are arranged this way, and the Capim-TD interface gives the formats at
+the ports, which are used here unchanged.
+
+Conventions
+-----------
+
+Every unit runs on ``clk`` (``core_clk``) except the APB half of ``ctd_ctrl``.
+Each unit has an input ``rst``, active high and synchronous, driven by its own
+register of the reset tree in ``ctd_reset``. Resets are synchronous everywhere
+because the kit's scan flip-flops have no asynchronous reset. Only control state
+is reset; data registers that are qualified by a valid bit are not.
+
+Every signal that crosses from one unit to another comes from a register in the
+sending unit unless the table says *comb*. ``L`` is ``LANES``. Arrays of lanes
+or ports are packed vectors, lane 0 or port 0 in the low bits (for example
+``group_count[L*23-1:0]``).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - unit
+     - instances
+     - contents
+   * - ``ctd_reset``
+     - 1
+     - ``rst_n`` and ``presetn`` registers and the pipelined, replicated reset tree
+   * - ``ctd_intake``
+     - 1
+     - command and export link registers and skid buffers, draw-record FIFO (8),
+       header decode, payload slot free map, payload beat steering
+   * - ``ctd_ring``
+     - 1
+     - 4 x ``ctd_rf128x64``, present and arrived vectors, head pointer, result
+       classification, bypass decision, group output
+   * - ``ctd_pstore``
+     - 1
+     - 4 x ``ctd_ram256x64``, two-beat write buffer, read port
+   * - ``ctd_alloc``
+     - 1
+     - group FIFO, group window, prefix sum, batch cutter, batch counter, payload
+       buffer with its payload masks, marking, payload reads for the edge senders
+   * - ``ctd_place``
+     - 1
+     - credits, port queue counts, cluster enable, round-robin cluster choice
+   * - ``ctd_xbar``
+     - 1
+     - centre lane registers, edge lane registers and port steering
+   * - ``ctd_port``
+     - 16
+     - port queue (4 entries), output register, payload-ready count
+   * - ``ctd_psend``
+     - 2
+     - payload delivery queue for one edge and its broadcast sequencer
+   * - ``ctd_cmpin``
+     - 16
+     - completion input register, two-entry FIFO, registered ready
+   * - ``ctd_score``
+     - 1
+     - 8 x ``ctd_rf64x64``, issued and done vectors, per-bank write arbiters,
+       completion checks
+   * - ``ctd_retire``
+     - 1
+     - retirement pointer and loop, bank reads, output queue (16 records),
+       raster output register, credit and payload slot return
+   * - ``ctd_ctrl``
+     - 1
+     - APB completer (``apb_clk``), request and acknowledge handshake with
+       ``ctd_sync`` synchronizers, registers and counters (``core_clk``)
+
+Wrappers
+--------
+
+The memories are reached only through these wrappers, which instantiate the
+kit's macros. Read data is registered inside the macro: it is valid in the cycle
+after the read and holds until the next read. A read and a write of the same row
+in the same cycle never happen (bench assertion). The models return the old row
+in that case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 56
+
+   * - wrapper
+     - macro
+     - ports
+   * - ``ctd_rf128x64``
+     - ``fakeregfile_128x64``
+     - ``clk``, ``read_enable``, ``read_addr[6:0]``, ``read_data[63:0]``,
+       ``write_enable``, ``write_addr[6:0]``, ``write_data[63:0]``
+   * - ``ctd_rf64x64``
+     - ``fakeregfile_64x64``
+     - ``clk``, ``read_enable``, ``read_addr[5:0]``, ``read_data[63:0]``,
+       ``write_enable``, ``write_addr[5:0]``, ``write_data[63:0]``
+   * - ``ctd_ram256x64``
+     - ``fakeram_256x64``
+     - ``clk``, ``enable``, ``write``, ``addr[7:0]``, ``write_data[63:0]``,
+       ``read_data[63:0]``
+   * - ``ctd_sync``
+     - two flip-flops
+     - ``clk``, ``d``, ``q``; parameter ``WIDTH``; each bit is an independent
+       two-stage synchronizer, used only for single-bit levels
+
+Clock gates are not written in the RTL. Synthesis inserts an integrated clock
+gate for each register group that shares a load enable, with its test enable
+driven by ``scan_en``.
+
+Interfaces between units
+------------------------
+
+Draw records (``ctd_intake`` to ``ctd_alloc``)
+    ``draw_valid``, ``draw_ready`` (comb, from ``ctd_alloc``), ``draw_id[7:0]``,
+    ``draw_groups[23:0]``, ``draw_base[31:0]``: the head of the draw-record FIFO.
+    A transfer pops it.
+
+Header classification (``ctd_intake`` and ``ctd_ring``, both in the front end)
+    Internal to the front end.
+
+Group stream (``ctd_ring`` to ``ctd_alloc``)
+    Per lane: ``group_valid[L]``, ``group_count[L*23]``, ``group_slot[L*8]``,
+    ``group_bytes[L*6]``, ``group_bypass[L]``. Valid lanes are contiguous from
+    lane 0 and in sequence order, lane 0 oldest. The stream is credit based:
+    ``ctd_ring`` starts with 8 credits, sends no more groups than it holds credits,
+    and ``ctd_alloc`` returns credits with ``group_credit_return[3:0]`` (0 to L per
+    cycle) as groups leave its group FIFO. ``group_bypass`` is set on a group whose
+    payload comes from the export link by the bypass beats below and not from the
+    payload store; such a group is always alone in its cycle.
+
+Bypass (``ctd_alloc`` to ``ctd_ring``, and ``ctd_intake`` to ``ctd_alloc``)
+    ``bypass_ready`` (from ``ctd_alloc``): the group FIFO and window are empty,
+    no payload read is pending, a draw record is waiting and a payload buffer entry
+    is free. A bypassed group uses that entry. Its payload beats follow as
+    ``bypass_beat_valid``, ``bypass_beat_index`` (0 or 1, the export payload beat)
+    and ``bypass_beat_data[127:0]`` from ``ctd_intake``, one beat per cycle, in
+    order, possibly with gaps, and only after the group has appeared on the group
+    stream.
+
+Payload store reads (``ctd_alloc`` to ``ctd_pstore``)
+    ``payload_read_valid`` (comb allowed), ``payload_read_slot[7:0]``; the 256-bit
+    slot comes back on ``payload_read_data[255:0]`` exactly two cycles later
+    (request in cycle t, data in cycle t+2). Reads always win over writes, so a
+    read never waits.
+
+Batch issue (``ctd_alloc`` or ``ctd_place`` to ``ctd_score``)
+    ``issue_valid[L]``, ``issue_slot[L*9]``: batch slots dispatched this cycle.
+    The scoreboard sets their issued bits. A completion for a slot can arrive no
+    earlier than five cycles after its issue.
+
+Credit return (``ctd_retire`` to ``ctd_place``)
+    ``credit_return[16*4]``: per cluster, the number of batches of that cluster
+    retired (0 to 8), registered.
+
+Payload slot release (``ctd_retire`` to ``ctd_intake``)
+    ``release_valid[8]``, ``release_slot[8*8]``: slots whose group's last batch
+    retired, registered. Up to eight per cycle, never the same slot twice.
+
+Configuration and counters (``ctd_ctrl``)
+    To ``ctd_place``: ``cfg_pause``, ``cfg_cluster_enable[15:0]``, registered.
+    From ``ctd_place``: ``credit_count[16*6]``.
+    Events, each registered in the unit that makes it:
+    ``ctd_intake`` gives ``event_draw``, ``event_result``, ``event_result_error``,
+    ``event_bad_length`` (one bit each);
+    ``ctd_place`` (or ``ctd_alloc``) gives ``event_issued[2:0]`` (0 to L);
+    ``ctd_retire`` gives ``event_retired[3:0]`` (0 to 8);
+    ``ctd_score`` gives ``event_completion_error[3:0]`` (0 to 8).
+    ``core_in_reset`` goes from ``ctd_reset`` to ``ctd_ctrl``.
+
+Ports
+    ``ctd_port`` n drives ``clu<n>_valid`` and ``clu<n>_data`` from its output
+    register. ``ctd_cmpin`` n takes ``cmp<n>_*``. ``ctd_retire`` drives
+    ``ras_valid`` and ``ras_data`` and takes ``ras_ready`` directly (not
+    registered). ``scan_out`` is tied low in the RTL; scan chains are stitched
+    after placement.
