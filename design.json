@@ -22,25 +22,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0666, "target_ns": 1.0666},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0666,
+      "target_ns": 1.0666
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "capim_td_tb",
-    "files": ["tb/capim_td_tb.sv"],
+    "files": [
+      "tb/capim_td_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=latency"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both",
+      "+test=raster",
+      "+test=slot_reuse",
+      "+test=culled",
+      "+test=payload_delay",
+      "+test=bad_completions",
+      "+test=group_sizes",
+      "+test=window"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ctd_rate.py",
-  "macros": ["fakeram_256x64", "fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/capim_td.func.sdc", "constraints/capim_td.shift.sdc"]},
-  "goal": {"figure": "batches_per_kcycle_per_lane", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/capim_td.func.sdc",
+      "constraints/capim_td.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "batches_per_kcycle_per_lane",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -300,10 +300,14 @@ number, in any order. ``cmp<n>_ready`` is registered.
 A completion is accepted only for a batch slot that is issued and not yet
 completed. Any other completion (a duplicate, one for a slot that was never
 issued, or one that arrives before its batch was issued) is dropped. It sets
-``STATUS.COMPLETION_ERROR`` and counts in ``COMPLETION_ERRORS``. When two
-completions for one slot arrive together on different ports, exactly one is
-accepted and the other is dropped as a duplicate. Which one is accepted is
-not specified.
+``STATUS.COMPLETION_ERROR`` and counts in ``COMPLETION_ERRORS``.
+
+Completions wait in the block until the write arbiter of their scoreboard bank
+takes them, which can be up to 48 cycles when all 16 ports hold completions for
+one bank. Completions on one port are taken in arrival order. Completions for
+one slot that wait on different ports at the same time are taken in arbitration
+order, not arrival order: the first one taken is accepted and the other is
+dropped as a duplicate. Which one is accepted is not specified.
 
 The block takes the echoed fields as sent. A completion sent on another
 cluster's port for an issued slot is not detected: its credit returns to the

@@ -1,0 +1,132 @@
+// Completion port: input register, two-entry FIFO and head register
+//
+// A completion is taken into an input register at the edge, moves to the head
+// register when the head is free and otherwise waits in a two-entry FIFO. The
+// head register feeds the bank arbiters in the scoreboard, which pop it when
+// they grant it. cmp_ready is registered and only stays high while the head
+// and the FIFO hold at most one completion, which leaves room for the one in
+// the input register and one more on the link, so no beat is ever lost.
+
+module ctd_cmpin (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        cmp_valid,
+  input  logic [47:0] cmp_data,
+  output logic        cmp_ready,
+
+  output logic        completion_valid,
+  output logic [47:0] completion_data,
+  output logic [7:0]  completion_bank,
+  input  logic        completion_pop
+);
+
+  logic        input_valid;
+  logic [47:0] input_data;
+
+  logic [47:0] fifo_data [2];
+  logic        fifo_read;
+  logic        fifo_write;
+  logic [1:0]  fifo_count;
+
+  logic        head_free;
+  logic        head_load;
+  logic        fifo_push;
+  logic        fifo_pop;
+  logic [1:0]  fifo_count_next;
+  logic        head_valid_next;
+  logic [47:0] head_data_next;
+
+  // Input register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= cmp_valid && cmp_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    input_data <= cmp_data;
+  end
+
+  // Head and FIFO moves
+  always_comb begin
+    head_free = !completion_valid || completion_pop;
+    head_load = head_free && (fifo_count != 2'd0 || input_valid);
+    fifo_pop = head_free && fifo_count != 2'd0;
+    fifo_push = input_valid && !(head_free && fifo_count == 2'd0);
+    fifo_count_next = fifo_count + {1'b0, fifo_push} - {1'b0, fifo_pop};
+    head_valid_next = head_load || (completion_valid && !completion_pop);
+  end
+
+  // FIFO
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fifo_read <= 1'b0;
+      fifo_write <= 1'b0;
+      fifo_count <= 2'd0;
+    end else begin
+      if (fifo_pop) begin
+        fifo_read <= !fifo_read;
+      end
+      if (fifo_push) begin
+        fifo_write <= !fifo_write;
+      end
+      fifo_count <= fifo_count_next;
+    end
+  end
+
+  // The write slot is free whenever the input register is full, so it is
+  // written even when the completion goes straight to the head.
+  always_ff @(posedge clk) begin
+    if (input_valid) begin
+      fifo_data[fifo_write] <= input_data;
+    end
+  end
+
+  // Head register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      completion_valid <= 1'b0;
+    end else begin
+      completion_valid <= head_valid_next;
+    end
+  end
+
+  // Bank select decoded ahead of the arbiters
+  always_comb begin
+    if (fifo_count != 2'd0) begin
+      head_data_next = fifo_data[fifo_read];
+    end else begin
+      head_data_next = input_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      completion_data <= head_data_next;
+      completion_bank <= 8'd1 << head_data_next[41:39];
+    end
+  end
+
+  // Ready
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cmp_ready <= 1'b0;
+    end else begin
+      cmp_ready <= ({1'b0, head_valid_next} + fifo_count_next) <= 2'd1;
+    end
+  end
+
+  // Checks
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(fifo_push && !fifo_pop && fifo_count == 2'd2))
+        else $error("ctd_cmpin: completion FIFO overflow");
+      assert (!(completion_pop && !completion_valid))
+        else $error("ctd_cmpin: pop of an empty head");
+    end
+  end
+
+endmodule
