@@ -135,3 +135,14 @@ findings are added in the same form, below the first nine.
        flip-flops), and a cluster that misroutes completions is already broken.
        The interface states the limitation.
      - Not tested.
+   * - L6
+     - The mixed-count workload completes batches 40 to 160 cycles after their
+       batch beat. Retirement is in batch order, so each scoreboard slot stays held
+       for about the longest latency of the batches around it plus the pipeline,
+       about 180 cycles. With 512 slots (and 512 credits) the rate cannot pass
+       about 2.85 batches per cycle, under the 3.5 that four lanes would need.
+     - serious
+     - The memories are fixed, and the workload was fixed before the first figure,
+       so neither changes. ``LANES`` is set to 3, whose requirement (2.625 batches
+       per cycle) the slot window allows. See the specification, Choice of LANES.
+     - ``workload`` at ``LANES`` 3 and 4; ``group_sizes`` at both.

@@ -261,9 +261,14 @@ Payload delivery follows these rules:
   batch refers to a slot that is being replaced.
 - Batch beats to one cluster keep batch index order.
 
-Which cluster gets a batch is the block's choice. It chooses round-robin among
-clusters that are enabled in ``CLUSTER_ENABLE`` and hold a credit (see the
-specification). No other order is promised.
+Which cluster gets a batch is the block's choice. It chooses round-robin, in the
+order 0 to 15, among clusters that are enabled in ``CLUSTER_ENABLE``, hold a
+credit and have room in their port queue, and the batches of one cycle go to
+different clusters. After a core reset the first batch goes to the first
+eligible cluster from cluster 0, and each later batch to the first eligible
+cluster after the one that took the batch before it. At light load, when every
+enabled cluster is eligible, consecutive batches therefore go to consecutive
+enabled clusters.
 
 Completion ports
 ----------------
@@ -438,6 +443,9 @@ and no effect. Writes to read-only registers have no effect and no error.
      - RO
      - 32
      - batch credits that cluster n holds, n = 0 to 15
+
+Between accesses ``apb_prdata`` holds the value of the last access: its read
+data, or zero after a write or an access that ended with ``apb_pslverr``.
 
 Counters are 32 bits wide and wrap. A counter read returns its value at one
 ``core_clk`` edge during the access. When an error sets a ``STATUS`` bit in

@@ -55,7 +55,8 @@ Units and pipeline
 The units and the signals between them are listed in Capim-TD units and
 internal interfaces. Their placement on the die is given under Floorplan below.
 
-The latency path, with the block idle, is:
+The latency path of a group with a 32-byte payload, with the block idle and the
+payload beats following the header without a gap, is:
 
 .. list-table::
    :header-rows: 1
@@ -66,26 +67,28 @@ The latency path, with the block idle, is:
    * - 0
      - header beat transferred into the export link register
    * - 1
-     - header decoded and classified, payload slot taken, idle bypass to the group stream
+     - header decoded and classified, payload slot taken, idle bypass
    * - 2
-     - group stream register; group enters the allocator's window with its first task index
+     - group on the group stream, straight into the allocator's window; payload
+       beat 0 written into the payload buffer
    * - 3
-     - batch cut into lanes, batch slot assigned
+     - batch cut into the batch queue; payload beat 1 written
    * - 4
-     - cluster choice from registered credits and queue counts
+     - cluster choice into the lane registers, batch slot issued to the scoreboard
    * - 5
-     - marking and centre crossbar register
+     - marking and the centre crossbar register; the edge sender opens the
+       delivery and reads payload beat 0
    * - 6
-     - edge crossbar register
+     - edge crossbar register; payload beat 0 in the edge register
    * - 7
-     - port queue; edge sender opens the payload delivery
+     - batch into the port queue; payload beat 0 into the port output register
    * - 8 to 10
-     - payload buffer read to the edge, then payload beats
+     - payload beats 0, 1 and 2 at the port
    * - 11
      - batch beat at the port
 
-The detailed stage count of the built RTL, and the measured figure, are given in
-the verification section.
+A batch with no payload reaches its port in cycle 9. The bench measures 11 cycles
+(``latency`` run, bench run at commit 0c27ee0).
 
 Memories
 --------
@@ -130,9 +133,9 @@ Ring word
     ``[63:37]`` zero.
 
 Scoreboard word
-    ``[42:39]`` cluster (the completion port), ``[38:31]`` payload slot, ``[30]``
-    last, ``[29:25]`` task count minus one, ``[24:13]`` primitive count,
-    ``[12:0]`` output pointer; ``[63:43]`` zero.
+    ``[53:50]`` cluster (the completion port), ``[49:19]`` the completion's bits
+    30 to 0 (last, task count minus one, primitive count and output pointer),
+    ``[18:11]`` payload slot; the other bits zero.
 
 The remaining formats (command records, export beats, batch and payload beats,
 completions and raster records) are given in the interface document.
@@ -252,17 +255,64 @@ Mixed-count workload
     reset. The offered work exceeds what the block can take.
 
 The requirement is at least seven eighths of ``LANES`` batches per cycle on this
-workload. The rate for each group size and the workload's rate from the
-reference model, and the figure measured by the bench, are given in the
-verification section.
+workload.
+
+Rate for each group size
+    With full 32-byte payloads each result takes three export beats, so groups of
+    ``B`` batches arrive at ``B/3`` batches per cycle at most. The bench's
+    ``group_sizes`` run (groups in order, clusters answering after 40 cycles,
+    raster always ready) measures:
+
+    .. list-table::
+       :header-rows: 1
+       :widths: 28 12 12 12 12 12 12
+
+       * - batches per group
+         - 4
+         - 8
+         - 10
+         - 12
+         - 14
+         - 16
+       * - ``LANES`` 3, per kcycle
+         - 1330
+         - 2665
+         - 3000
+         - 3000
+         - 3010
+         - 3000
+       * - ``LANES`` 4, per kcycle
+         - 1330
+         - 2670
+         - 3332
+         - 4000
+         - 3965
+         - 3861
+
+    Up to 11 batches per group the export link sets the rate, and above that the
+    lanes do. The port side carries the four beats per batch of 12- to 16-batch
+    groups without loss, which is what the queue of payload deliveries is for.
+
+The scoreboard window
+    Each batch holds its scoreboard slot and its credit from dispatch until it
+    retires, and retirement is in batch order. A batch therefore retires only
+    after the slowest of the batches around it has completed, so on this workload
+    a slot is held for about the longest completion latency (160 cycles) plus the
+    dispatch and completion pipelines (15 to 25 cycles under load). With 512 slots
+    the rate cannot pass about 512 / 180 = 2.85 batches per cycle. The bench
+    measures 2,899 batches per kcycle at ``LANES`` 4 and 2,832 at ``LANES`` 3
+    (``workload`` run; see the run record of the lane choice). More slots would
+    need other memories, and the workload may not change once measured, so four
+    lanes cannot meet seven eighths of their count on this workload.
 
 Choice of LANES
 ---------------
 
 Since the raster output caps the rate at four, a ``LANES`` of 5 or 6 cannot reach
-seven eighths of its lane count (4.4 and 5.3 batches per cycle). Only 3 and 4 can
-be chosen. The choice between them is set by trial synthesis, as the one nearer
-to 48,000 placed instances, and is recorded under Size below.
+seven eighths of its lane count (4.4 and 5.3 batches per cycle). Four lanes are
+held to about 2.9 by the scoreboard window, under 3.5. Three lanes need 2.625
+and reach 2.832 (944 per lane), and they are also the smaller design. ``LANES``
+is therefore 3. The RTL still builds and passes the bench at 4.
 
 Clocks, resets and test
 -----------------------

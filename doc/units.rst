@@ -179,3 +179,127 @@ Ports
     ``ras_valid`` and ``ras_data`` and takes ``ras_ready`` directly (not
     registered). ``scan_out`` is tied low in the RTL; scan chains are stitched
     after placement.
+
+Signals inside the front end
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 22 34
+
+   * - signal
+     - from, to
+     - meaning
+   * - ``header_valid``, ``header_seq``, ``header_count``, ``header_bytes``,
+       ``slot_valid``, ``slot``
+     - intake to ring
+     - decoded header and the payload slot it would take
+   * - ``header_take``, ``header_accept``, ``header_bypass``
+     - ring to intake (comb)
+     - the header leaves decode; it is kept (written or bypassed); it is bypassed
+   * - ``payload_write_valid``, ``_slot``, ``_beat``, ``_data``, ``_last``,
+       ``_index``, ``payload_write_ready``
+     - intake to pstore
+     - export payload beat for the store; ready is registered
+   * - ``pstore_done_valid``, ``pstore_done_index``
+     - pstore to ring
+     - the last payload beat of that ring entry is in the banks
+
+Bypass beats leave from the export head register, so beat 0 can be on
+``bypass_beat_*`` in the same cycle as its group on the group stream. The ring
+bypasses only when no bank read is in flight and no group was on the stream in
+this or the previous cycle, which covers the registered ``bypass_ready``.
+
+Signals inside the dispatch side
+--------------------------------
+
+Index 0 of the edge signals is west and 1 is east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 22 34
+
+   * - signal
+     - from, to
+     - meaning
+   * - ``batch_valid[L]``, ``batch_slot[L*9]``
+     - alloc to place, registered
+     - head of the two-deep batch queue, waiting for the choice
+   * - ``dispatch``
+     - place to alloc, comb
+     - every valid batch of the cycle was placed; pops the queue
+   * - ``lane_valid[L]``, ``lane_cluster[L*4]``
+     - place to alloc, xbar and psend, registered
+     - clusters chosen for the dispatched lanes
+   * - ``lane_beat[L*96]``
+     - alloc to xbar, comb
+     - batch beat with ``payload_sent`` set by the marking stage
+   * - ``lane_marked``, ``lane_last``, ``lane_entry``, ``lane_bytes``,
+       ``lane_slot``
+     - alloc to psend, comb
+     - marked lanes, group end, payload buffer entry, length and slot
+   * - ``send_ready[2]``
+     - psend to place, registered
+     - room for two more cycles of deliveries
+   * - ``entry_valid[8*2]``
+     - alloc to psend, registered
+     - which export beats of each payload buffer entry are present
+   * - ``send_busy[2*8]``
+     - psend to alloc
+     - deliveries still to read per entry; an entry is freed when its group has
+       ended and both edges show none
+   * - ``send_read_valid[2]``, ``send_read_entry``, ``send_read_beat``,
+       ``send_read_data[2*86]``
+     - psend and alloc
+     - payload buffer read; data registered at the centre one cycle later
+   * - ``port_valid[16]``, ``port_beat[16*96]``
+     - xbar to port
+     - batch for each port queue, from the edge registers
+   * - ``payload_valid``, ``payload_last``, ``payload_beat[95:0]``
+     - psend to port
+     - payload beat from the edge register, and the last beat of a delivery
+   * - ``port_pop[16]``
+     - port to place, registered
+     - a batch left the port queue
+
+A delivery stays open until its group's last batch has passed, its port mask is
+full, or its first beat reaches the edge register. A rule that closed it after
+one quiet cycle split groups that wrap from one edge to the other into two
+broadcasts, and cost a quarter of the rate of 16-batch groups.
+
+Signals inside the completion side
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 22 34
+
+   * - signal
+     - from, to
+     - meaning
+   * - ``completion_valid[16]``, ``completion_data[16*48]``,
+       ``completion_bank[16*8]``
+     - cmpin to score, registered
+     - head of each completion FIFO and its bank, one-hot
+   * - ``completion_pop[16]``
+     - score to cmpin, comb
+     - arbiter grant; pops the FIFO
+   * - ``done[512]``
+     - score to retire, registered
+     - done vector
+   * - ``bank_read_enable[8]``, ``bank_read_row[8*6]``
+     - retire to score, comb
+     - bank reads of the slots at the pointer
+   * - ``bank_read_data[8*64]``
+     - score to retire
+     - registered inside the macros
+   * - ``retire_valid[8]``, ``retire_row[8*6]``
+     - retire to score
+     - slots whose issued and done bits are cleared
+
+``completion_pop`` is the one combinational signal from the centre to the edges.
+It keeps one completion per cycle per port with a registered ready, because the
+head register is the third place behind the two-entry FIFO. Issued and done bits
+are cleared one cycle after retirement, which keeps the clear off the loop. The
+window never covers those slots again in that cycle, and a late duplicate still
+finds its slot done.

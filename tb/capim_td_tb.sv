@@ -378,6 +378,7 @@ module capim_td_tb;
     expected_completion_errors = 0;
     expected_result_errors = 0;
     expected_status = '0;
+    round_robin_last = CLUSTERS - 1;
     for (int n = 0; n < CLUSTERS; n++) begin
       last_payload_beat[n] = -1;
       last_payload_slot[n] = -1;
@@ -536,6 +537,9 @@ module capim_td_tb;
     batch_completion[index] = data;
   endfunction
 
+  int round_robin_last = CLUSTERS - 1;
+  bit round_robin_check = 1'b0;
+
   function automatic void check_batch(int n, bit [95:0] data);
     int slot;
     int index;
@@ -573,6 +577,11 @@ module capim_td_tb;
       fail($sformatf("cluster %0d: batch %0d dispatched while CONTROL.PAUSE is set", n, index));
     if (index <= cluster_last_batch[n])
       fail($sformatf("cluster %0d: batch %0d after batch %0d", n, index, cluster_last_batch[n]));
+    // At light load every cluster is eligible, so the choice is plain round robin
+    // from cluster 0 after a core reset.
+    if (round_robin_check && n != (round_robin_last + 1) % CLUSTERS)
+      fail($sformatf("cluster %0d: batch %0d, round robin expected cluster %0d", n, index, (round_robin_last + 1) % CLUSTERS));
+    round_robin_last = n;
 
     if (data[76] != batch_last[index] || int'(data[74:70]) != batch_count_m1[index] ||
         data[69:38] != batch_first_task[index] || int'(data[37:16]) != batch_offset[index] ||
@@ -1091,6 +1100,17 @@ module capim_td_tb;
   end
 
   // requester signals change at the falling edge of pclk, away from the sampling edge
+  // Between accesses apb_prdata holds the last access's read data, or zero after
+  // a write or an error (interface, APB registers).
+  bit [31:0] apb_held_data = '0;
+  bit apb_held_known = 1'b0;
+
+  always @(posedge pclk) begin
+    if (!presetn) apb_held_known <= 1'b0;
+    else if (apb_held_known && !apb_active && apb_prdata !== apb_held_data)
+      fail($sformatf("APB: apb_prdata %08h between accesses, expected the last access's %08h", apb_prdata, apb_held_data));
+  end
+
   task automatic apb_transfer(input bit write, input bit [11:0] address, input bit [31:0] write_data,
                               input bit check_timing, output bit [31:0] read_data, output bit error,
                               output bit completed);
@@ -1119,6 +1139,8 @@ module capim_td_tb;
           read_data = apb_prdata;
           error = apb_pslverr;
           completed = 1'b1;
+          apb_held_data = (write || error) ? 32'd0 : apb_prdata;
+          apb_held_known = 1'b1;
           break;
         end
         if (waited > 16) begin
@@ -1564,6 +1586,7 @@ module capim_td_tb;
   endtask
 
   task automatic run_slot_reuse();
+    round_robin_check = 1'b1;
     reuse_groups(300);
     finish_run();
     $display("slot_reuse: %0d payload deliveries into a slot that held another group", slot_reuses);
@@ -1707,7 +1730,10 @@ module capim_td_tb;
     int first_group;
     int last_group;
     int first_batch;
+    int bound;
+    bit [31:0] lanes;
     configure_traffic();
+    apb_read(ADDR_LANES, lanes);
     fabric_window = 0;
     fabric_offer = 100;
     fabric_gap = 0;
@@ -1729,6 +1755,11 @@ module capim_td_tb;
       wait_cycles(800);
       records = expected_retired - start;
       $display("rate B=%0d %0d", size, records * 1000 / 800);
+      // The export link allows size/3 batches a cycle and the lanes LANES; the
+      // specification's rates lie within 5% of the lower bound.
+      bound = size * 1000 / 3 < int'(lanes) * 1000 ? size * 1000 / 3 : int'(lanes) * 1000;
+      if (records * 1000 / 800 < bound * 95 / 100)
+        fail($sformatf("group_sizes: %0d batches per kcycle for groups of %0d, under 95%% of %0d", records * 1000 / 800, size, bound));
     end
     finish_run();
   endtask
