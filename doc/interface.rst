@@ -175,7 +175,9 @@ allocator needs (the head). Each header is classified by its distance
 
 A waiting header cannot deadlock under the fabric's rule. The head only waits
 for a result that has not been delivered, and every result more than 255 ahead
-of it is then still undelivered as well. A result with ``task_count`` zero
+of it is then still undelivered as well. A header with tasks also waits while no payload slot is free. The 255-sequence
+rule keeps this from deadlocking: results beyond the oldest undelivered one hold
+at most 255 of the 256 slots. A result with ``task_count`` zero
 (a culled group) is accepted, makes no batch, holds no payload slot, and its
 payload beats are read and dropped.
 
@@ -306,6 +308,13 @@ A completion is accepted only for a batch slot that is issued and not yet
 completed. Any other completion (a duplicate, one for a slot that was never
 issued, or one that arrives before its batch was issued) is dropped. It sets
 ``STATUS.COMPLETION_ERROR`` and counts in ``COMPLETION_ERRORS``.
+
+A completion is judged when it reaches its scoreboard bank, not when it is
+transferred, so a completion sent for a slot shortly before the slot is issued
+can be taken for the new batch. A duplicate is detected only while its slot has
+not been issued again; the next batch in that slot is issued at the earliest 512
+batches later. Clusters must send at most one completion per batch, and never one
+for a batch that they have not received.
 
 Completions wait in the block until the write arbiter of their scoreboard bank
 takes them, which can be up to 48 cycles when all 16 ports hold completions for

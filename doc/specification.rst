@@ -227,6 +227,40 @@ Core reset and the clusters
     happens otherwise: an old completion for slot 5 would be taken for the new
     batch in slot 5.
 
+Protocol models
+---------------
+
+Two Murphi models, run by ``make model`` with rumur, check the protocol at the
+smallest size at which requests collide. The message model has a ring of four
+with a window of four, a contract distance of one, two payload slots, two clusters
+with one credit each, two scoreboard slots and groups of zero to two batches. It
+covers out-of-order results with zero counts and duplicates, the wait rule, the
+idle bypass, payload masks and delivery, credits, completions with duplicates,
+strays and early ones, and retirement. The pipeline model follows retirement
+cycle by cycle with two slots in two banks, two ports, up to two retirements per
+cycle, a two-record queue and one record per raster beat. Both check order,
+payload data, slot lifetime, exact credits and deadlock, and both pass (818,844
+and 728,064 states). They leave out draw records, the payload buffer and the edge
+senders, packing four records into a beat, and the completion FIFOs. Two credits
+per cluster, or two rows per bank, ran past five minutes, so a payload delivery
+overtaking an earlier group's batch at one port is not covered by a model.
+
+The models found four cases, and the rules now in the interface follow from them.
+
+#. A repeated completion that arrives after its slot has been issued again is
+   taken for the new batch. The block cannot tell the two apart, so the interface
+   requires one completion per batch and says how long a duplicate is detected.
+#. A completion is judged when it reaches its bank. One that arrives for a slot
+   just before the slot is issued is accepted for the new batch. The interface
+   says so, and the bench sends its early completions well ahead of the issue
+   point.
+#. An output queue space count that ignores records still being read from the
+   banks overfills the queue when the raster stalls. The space is the queue size
+   less its occupancy and the records retired in the previous cycle.
+#. A header with tasks must wait while no payload slot is free. With a contract
+   distance equal to the slot count, the oldest missing result would then wait for
+   ever. The contract distance (255) is one under the slot count (256).
+
 Throughput
 ----------
 
@@ -292,6 +326,16 @@ Rate for each group size
     Up to 11 batches per group the export link sets the rate, and above that the
     lanes do. The port side carries the four beats per batch of 12- to 16-batch
     groups without loss, which is what the queue of payload deliveries is for.
+
+Reference model
+    The throughput model (``make model``) was written from this page before the
+    RTL. With the workload's completion latencies it gives, at ``LANES`` 4, ``B/3``
+    batches per cycle for 32-byte groups of up to eight batches, 2.9 to 3.0 for 9
+    to 20 batches, and 3.11 for groups with no payload from four batches up. The
+    workload runs at 2.92 with four lanes and 2.86 with three. With a fixed
+    40-cycle latency, 32-byte groups of 12 to 20 batches reach 4.0, so the payload
+    delivery is not what limits the workload. With 64 credits per cluster and 1,024
+    scoreboard slots the model reaches 3.55 at four lanes.
 
 The scoreboard window
     Each batch holds its scoreboard slot and its credit from dispatch until it
