@@ -80,8 +80,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/capim_td.func.sdc",
-      "constraints/capim_td.shift.sdc"
+      "constraints/capim_td.func.sdc"
     ]
   },
   "goal": {

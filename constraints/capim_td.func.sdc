@@ -1,0 +1,113 @@
+# capim_td functional mode (ps, fF)
+source /opt/signoff/sdc.tcl
+
+# Clocks
+create_clock -name core_clk -period 1066.6 [get_ports clk]
+create_clock -name apb_clk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 32 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The banks have only a typical view, so they get twice the derate of the cells.
+foreach bank {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
+    set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$bank]
+    set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$bank]
+}
+
+# Scan is off in this mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# Port electrical
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Command link
+set core [at_mean_arrival core_clk]
+set_input_delay {*}$core -max 480 [get_ports {cmd_valid cmd_data[*]}]
+set_input_delay {*}$core -min 0 [get_ports {cmd_valid cmd_data[*]}]
+set_output_delay {*}$core -max 480 [get_ports cmd_ready]
+set_output_delay {*}$core -min 0 [get_ports cmd_ready]
+
+# Export link
+set_input_delay {*}$core -max 425 [get_ports {exp_valid exp_data[*]}]
+set_input_delay {*}$core -min 0 [get_ports {exp_valid exp_data[*]}]
+set_output_delay {*}$core -max 425 [get_ports exp_ready]
+set_output_delay {*}$core -min 0 [get_ports exp_ready]
+
+# Completion ports
+set_input_delay {*}$core -max 535 [get_ports {cmp*_valid cmp*_data[*]}]
+set_input_delay {*}$core -min 0 [get_ports {cmp*_valid cmp*_data[*]}]
+set_output_delay {*}$core -max 535 [get_ports cmp*_ready]
+set_output_delay {*}$core -min 0 [get_ports cmp*_ready]
+
+# Cluster ports
+set_output_delay {*}$core -max 585 [get_ports {clu*_valid clu*_data[*]}]
+set_output_delay {*}$core -min 0 [get_ports {clu*_valid clu*_data[*]}]
+
+# Raster output; ras_ready is the one unregistered input and loads the output register directly.
+set_input_delay {*}$core -max 425 [get_ports ras_ready]
+set_input_delay {*}$core -min 0 [get_ports ras_ready]
+set_output_delay {*}$core -max 425 [get_ports {ras_valid ras_data[*]}]
+set_output_delay {*}$core -min 0 [get_ports {ras_valid ras_data[*]}]
+
+# Core reset and scan ports, half a period of their clock; chain 15 shifts in apb_clk
+set core_test_inputs [get_ports {rst_n scan_en}]
+set core_test_outputs {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_test_inputs [get_ports "scan_in\[$chain\]"]
+    lappend core_test_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max 533.3 $core_test_inputs
+set_input_delay {*}$core -min 0 $core_test_inputs
+set_output_delay {*}$core -max 533.3 $core_test_outputs
+set_output_delay {*}$core -min 0 $core_test_outputs
+
+# APB
+set apb [at_mean_arrival apb_clk]
+set apb_inputs [get_ports {presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}$apb -max 4000 $apb_inputs
+set_input_delay {*}$apb -min 0 $apb_inputs
+set_output_delay {*}$apb -max 4000 $apb_outputs
+set_output_delay {*}$apb -min 0 $apb_outputs
+set_input_delay {*}$apb -max 5000 [get_ports {scan_in[15]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$apb -max 5000 [get_ports {scan_out[15]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[15]}]
+
+# Crossings between core_clk and apb_clk
+# The clocks are asynchronous. Every path between them starts at a register named here and
+# ends at a synchronizer's first stage or a hold register that the handshake samples once
+# stable. Each gets one core period, without clock latency, and no hold check.
+set request_from [get_cells {u_ctrl.apb_request*}]
+set request_to [get_pins {u_ctrl.u_sync_core.sync_stage1*/D}]
+# APB request level into its core synchronizer: one core period
+set_max_delay 1066.6 -ignore_clock_latency -from $request_from -to $request_to
+# No hold check across the asynchronous request crossing
+set_false_path -hold -from $request_from -to $request_to
+
+set acknowledge_from [get_cells {u_ctrl.core_acknowledge* u_reset.core_in_reset*}]
+set acknowledge_to [get_pins {u_ctrl.u_sync_apb.sync_stage1*/D}]
+# Acknowledge and core reset levels into the APB synchronizer: one core period
+set_max_delay 1066.6 -ignore_clock_latency -from $acknowledge_from -to $acknowledge_to
+# No hold check across the asynchronous acknowledge crossing
+set_false_path -hold -from $acknowledge_from -to $acknowledge_to
+
+set write_hold_from [get_cells {u_ctrl.apb_addr_hold* u_ctrl.apb_write_hold* u_ctrl.apb_wdata_hold*}]
+set write_hold_to [get_pins {u_ctrl.core_addr*/D u_ctrl.core_write*/D u_ctrl.core_wdata*/D}]
+# Held address and write data, sampled after the request is synchronized
+set_max_delay 1066.6 -ignore_clock_latency -from $write_hold_from -to $write_hold_to
+# Held write data is stable for two core cycles before it is sampled
+set_false_path -hold -from $write_hold_from -to $write_hold_to
+
+set read_hold_from [get_cells {u_ctrl.core_rdata_hold* u_ctrl.core_error_hold*}]
+set read_hold_to [get_pins {u_ctrl.apb_prdata*/D u_ctrl.apb_pslverr*/D}]
+# Held read data and error, sampled after the acknowledge is synchronized
+set_max_delay 1066.6 -ignore_clock_latency -from $read_hold_from -to $read_hold_to
+# Held read data is stable for two APB cycles before it is sampled
+set_false_path -hold -from $read_hold_from -to $read_hold_to

@@ -1,0 +1,63 @@
+# Shared steps of the OpenROAD stages
+source [file dirname [info script]]/settings.tcl
+source $platform/liberty_suppressions.tcl
+
+set flow_dir [file dirname [file normalize [info script]]]
+set stage_dir $::env(STAGE_DIR)
+set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$design.func.sdc"}]
+set_thread_count $threads
+
+# Standard cells first, so that the session's units are ps and fF
+proc read_corner_libs {} {
+    global corners
+    define_corners slow fast
+    # The banks have one typical view, read again for the second corner.
+    suppress_message STA 1140
+    foreach {corner tag} [lrange $corners 0 3] {
+        foreach lib [concat [cell_libs $tag] [driver_lib $tag] [macro_libs]] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+proc bar_cells {} {
+    set_dont_use [get_lib_cells {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN*}]
+}
+
+proc set_parasitic_estimates {} {
+    global platform m8_m9_rc
+    source $platform/setRC.tcl
+    dict for {layer resistance} $m8_m9_rc {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance 1e-10
+    }
+    # The platform's clock estimate is M3-like; the tree will be routed on M5.
+    set_wire_rc -clock -layer M5
+}
+
+proc open_stage {odb} {
+    global sdc_file
+    read_db $odb
+    read_corner_libs
+    bar_cells
+    read_sdc $sdc_file
+    set_parasitic_estimates
+}
+
+proc save_stage {name} {
+    global stage_dir
+    write_db $stage_dir/$name.odb
+}
+
+proc macro_instances {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found [list [$inst getName] $inst]
+        }
+    }
+    return [lmap entry [lsort -dictionary -index 0 $found] { lindex $entry 1 }]
+}
+
+proc um {value} {
+    return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
