@@ -1,4 +1,11 @@
-# Layout picture of a database, headless: macros, pins and the placement density
+# Layout picture of a database, headless. The grid's wires are removed from the
+# session's copy first, since they would hide the cells; nothing is written back.
 read_db $::env(ODB)
-save_image -resolution 0.4 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    -display_option {{Heat Maps/Placement Density} true} $::env(IMAGE)
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+        foreach wire [$net getSWires] {
+            odb::dbSWire_destroy $wire
+        }
+    }
+}
+save_image -resolution 0.25 $::env(IMAGE)
