@@ -248,6 +248,9 @@ module capim_td #(
   logic        header_take;
   logic        header_accept;
   logic        header_bypass;
+  logic        header_empty;
+  logic        header_load;
+  logic [15:0] header_load_seq;
 
   // payload store
   logic         payload_write_valid;
@@ -382,6 +385,9 @@ module capim_td #(
     .header_take         (header_take),
     .header_accept       (header_accept),
     .header_bypass       (header_bypass),
+    .header_empty        (header_empty),
+    .header_load         (header_load),
+    .header_load_seq     (header_load_seq),
     .payload_write_valid (payload_write_valid),
     .payload_write_slot  (payload_write_slot),
     .payload_write_beat  (payload_write_beat),
@@ -412,6 +418,9 @@ module capim_td #(
     .header_take         (header_take),
     .header_accept       (header_accept),
     .header_bypass       (header_bypass),
+    .header_empty        (header_empty),
+    .header_load         (header_load),
+    .header_load_seq     (header_load_seq),
     .pstore_done_valid   (pstore_done_valid),
     .pstore_done_index   (pstore_done_index),
     .group_valid         (group_valid),

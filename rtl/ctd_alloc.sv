@@ -69,6 +69,9 @@ module ctd_alloc #(
     logic [7:0]  slot;
     logic [5:0]  bytes;
     logic        bypass;
+    logic        empty;
+    logic        needs_read;
+    logic [LANES:0] level;
   } pending_t;
 
   typedef struct packed {
@@ -81,6 +84,7 @@ module ctd_alloc #(
     logic [5:0]  bytes;
     logic [7:0]  draw;
     logic [2:0]  entry;
+    logic [LANES:0] level;
   } group_t;
 
   typedef struct packed {
@@ -106,7 +110,17 @@ module ctd_alloc #(
   logic [2:0] arriving_count;
   pending_t   candidate;
   logic       candidate_valid;
+  logic       candidate_empty;
+  logic       candidate_needs_read;
   logic       take;
+  logic       head_empty;
+  logic       head_needs_read;
+  logic [7:0] head_slot;
+  logic [3:0] fifo_count_next;
+  logic       fifo_filled;
+  logic       fifo_drained;
+  pending_t   at_head;
+  pending_t   after_head;
 
   always_comb begin
     arriving_count = '0;
@@ -117,10 +131,38 @@ module ctd_alloc #(
       arriving[k].slot = group_slot[k*8 +: 8];
       arriving[k].bytes = group_bytes[k*6 +: 6];
       arriving[k].bypass = group_bypass[k];
+      arriving[k].empty = group_count[k*23 +: 23] == 23'd0;
+      arriving[k].needs_read = !arriving[k].empty && group_bytes[k*6 +: 6] != 6'd0 && !group_bypass[k];
+      for (int m = 0; m <= LANES; m++) begin
+        arriving[k].level[m] = group_count[k*23 +: 23] > 23'(32 * m);
+      end
       arriving_count = arriving_count + {2'd0, group_valid[k]};
     end
-    candidate_valid = fifo_count != 4'd0 || group_valid[0];
-    candidate = fifo_count != 4'd0 ? fifo[fifo_head] : arriving[0];
+    candidate_valid = fifo_filled || group_valid[0];
+    candidate = fifo_drained ? arriving[0] : fifo[fifo_head];
+    candidate_empty = fifo_filled ? head_empty : arriving[0].empty;
+    candidate_needs_read = fifo_filled ? head_needs_read : arriving[0].needs_read;
+  end
+
+  // Flags of the next head entry, registered so that take does not wait for
+  // the FIFO read. An entry written this cycle comes from the arriving lanes.
+  always_comb begin
+    at_head = fifo[fifo_head];
+    after_head = fifo[fifo_head + 3'd1];
+    for (int k = 0; k < LANES; k++) begin
+      if (group_valid[k] && fifo_tail + 3'(k) == fifo_head) begin
+        at_head = arriving[k];
+      end
+      if (group_valid[k] && fifo_tail + 3'(k) == fifo_head + 3'd1) begin
+        after_head = arriving[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_empty <= take ? after_head.empty : at_head.empty;
+    head_needs_read <= take ? after_head.needs_read : at_head.needs_read;
+    head_slot <= take ? after_head.slot : at_head.slot;
   end
 
   always_ff @(posedge clk) begin
@@ -128,6 +170,20 @@ module ctd_alloc #(
       if (group_valid[k]) begin
         fifo[fifo_tail + 3'(k)] <= arriving[k];
       end
+    end
+  end
+
+  // The FIFO state is kept twice, in opposite senses so that synthesis keeps
+  // both: fifo_filled steers take and fifo_drained the wide candidate select.
+  assign fifo_count_next = fifo_count + {1'b0, arriving_count} - {3'd0, take};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fifo_filled <= 1'b0;
+      fifo_drained <= 1'b1;
+    end else begin
+      fifo_filled <= fifo_count_next != 4'd0;
+      fifo_drained <= fifo_count_next == 4'd0;
     end
   end
 
@@ -140,7 +196,7 @@ module ctd_alloc #(
     end else begin
       fifo_tail <= fifo_tail + arriving_count;
       fifo_head <= fifo_head + {2'd0, take};
-      fifo_count <= fifo_count + {1'b0, arriving_count} - {3'd0, take};
+      fifo_count <= fifo_count_next;
       group_credit_return <= {3'd0, take};
     end
   end
@@ -239,10 +295,10 @@ module ctd_alloc #(
   assign window_room = !window_valid[WINDOW-1];
 
   always_comb begin
-    needs_read = candidate.count != 23'd0 && candidate.bytes != 6'd0 && !candidate.bypass;
+    needs_read = candidate_needs_read;
     take = candidate_valid && draw_active
-      && (candidate.count == 23'd0 || (window_room && (!needs_read || entry_free)));
-    enters = take && candidate.count != 23'd0;
+      && (candidate_empty || (window_room && (!needs_read || entry_free)));
+    enters = take && !candidate_empty;
     new_entry = candidate.bypass ? bypass_target : free_entry;
 
     entering.batches = candidate.batches;
@@ -251,13 +307,23 @@ module ctd_alloc #(
     entering.task_low = task_base[4:0];
     entering.offset_high = '0;
     entering.slot = candidate.slot;
-    entering.bytes = candidate.count != 23'd0 ? candidate.bytes : 6'd0;
+    entering.bytes = candidate_empty ? 6'd0 : candidate.bytes;
     entering.draw = draw_current;
     entering.entry = new_entry;
+    entering.level = candidate.level;
   end
 
-  assign payload_read_valid = take && needs_read;
-  assign payload_read_slot = candidate.slot;
+  // The store read is formed from registers in a few gates and does not wait
+  // for take. A registered request would move the bank read onto the next
+  // export beat and cost the store a write cycle per group.
+  logic read_now;
+
+  always_comb begin
+    read_now = (fifo_filled ? head_needs_read : group_valid[0] && arriving[0].needs_read)
+      && draw_active && window_room && entry_free;
+    payload_read_valid = read_now;
+    payload_read_slot = fifo_filled ? head_slot : group_slot[7:0];
+  end
 
   // ------------------------------------------------------------------
   // batch cutter
@@ -283,6 +349,7 @@ module ctd_alloc #(
   logic [17:0]       batches_less [WINDOW][LANES+1];
   logic [26:0]       task_more [WINDOW][LANES+1];
   logic [16:0]       offset_more [WINDOW][LANES+1];
+  logic [2*LANES+1:1] reach [WINDOW];
 
   function automatic logic [LANES-1:0] combine(logic [LANES-1:0] a, logic [LANES-1:0] b);
     logic [LANES-1:0] sum;
@@ -298,8 +365,11 @@ module ctd_alloc #(
   always_comb begin
     for (int i = 0; i < WINDOW; i++) begin
       for (int m = 0; m < LANES; m++) begin
-        supply[i][m] = window_valid[i] && window[i].batches >= 18'(m + 1);
-        exact[i][m] = window_valid[i] && window[i].batches == 18'(m + 1);
+        supply[i][m] = window_valid[i] && window[i].level[m];
+        exact[i][m] = window_valid[i] && window[i].level[m] && !window[i].level[m + 1];
+      end
+      for (int j = 1; j <= 2 * LANES + 1; j++) begin
+        reach[i][j] = window[i].batches >= 18'(j);
       end
       for (int t = 0; t <= LANES; t++) begin
         batches_less[i][t] = window[i].batches - 18'(t);
@@ -383,6 +453,9 @@ module ctd_alloc #(
             front.batches = batches_less[i][t];
             front.task_high = task_more[i][t];
             front.offset_high = offset_more[i][t];
+            for (int m = 0; m <= LANES; m++) begin
+              front.level[m] = reach[i][m + 1 + t];
+            end
           end
         end
       end
@@ -510,7 +583,8 @@ module ctd_alloc #(
 
   always_comb begin
     for (int e = 0; e < 8; e++) begin
-      releasing[e] = in_use[e] && ended[e] && !send_busy[e] && !send_busy[8 + e];
+      releasing[e] = in_use[e] && ended[e] && !send_busy[e] && !send_busy[8 + e]
+        && !(read_wait[0] && read_wait_entry[0] == 3'(e));
     end
   end
 
@@ -527,13 +601,13 @@ module ctd_alloc #(
           in_use[e] <= 1'b0;
         end
       end
-      if (payload_read_valid) begin
+      if (read_now) begin
         in_use[free_entry] <= 1'b1;
       end
       if (bypass_arrives) begin
         in_use[bypass_entry] <= 1'b1;
       end
-      read_wait[0] <= payload_read_valid;
+      read_wait[0] <= read_now;
       read_wait[1] <= read_wait[0];
       bypass_ready <= fifo_count == 4'd0 && !(|group_valid) && !(|window_valid)
         && !read_wait[0] && !read_wait[1] && (draw_active || (draw_valid && draw_groups != 24'd0))
@@ -553,10 +627,11 @@ module ctd_alloc #(
     read_wait_entry[1] <= read_wait_entry[0];
   end
 
-  // fill, mask and end of group per entry
+  // Fill, mask and end of group per entry. An entry for a store read is
+  // cleared a cycle after it is taken, and releasing skips it in that cycle.
   always_ff @(posedge clk) begin
     for (int e = 0; e < 8; e++) begin
-      if (payload_read_valid && free_entry == 3'(e)) begin
+      if (read_wait[0] && read_wait_entry[0] == 3'(e)) begin
         buffer_valid[e] <= 2'b00;
         sent_mask[e] <= '0;
         ended[e] <= 1'b0;
@@ -597,15 +672,14 @@ module ctd_alloc #(
   end
 
   // centre reads for the edge senders
+  // Read data is used only in the cycle after a read, so it loads every cycle.
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
-      if (send_read_valid[s]) begin
-        case (send_read_beat[s*2 +: 2])
-          2'd0: send_read_data[s*86 +: 86] <= buffer[send_read_entry[s*3 +: 3]][85:0];
-          2'd1: send_read_data[s*86 +: 86] <= buffer[send_read_entry[s*3 +: 3]][171:86];
-          default: send_read_data[s*86 +: 86] <= {2'd0, buffer[send_read_entry[s*3 +: 3]][255:172]};
-        endcase
-      end
+      case (send_read_beat[s*2 +: 2])
+        2'd0: send_read_data[s*86 +: 86] <= buffer[send_read_entry[s*3 +: 3]][85:0];
+        2'd1: send_read_data[s*86 +: 86] <= buffer[send_read_entry[s*3 +: 3]][171:86];
+        default: send_read_data[s*86 +: 86] <= {2'd0, buffer[send_read_entry[s*3 +: 3]][255:172]};
+      endcase
     end
   end
 
@@ -616,6 +690,8 @@ module ctd_alloc #(
         else $error("ctd_alloc: bypassed group found its payload entry taken");
       assert (fifo_count + {1'b0, arriving_count} - {3'd0, take} <= 4'd8)
         else $error("ctd_alloc: group FIFO overflow");
+      assert (read_now == (take && needs_read))
+        else $error("ctd_alloc: store read differs from the group taken");
     end
   end
 

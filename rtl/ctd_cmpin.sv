@@ -31,6 +31,8 @@ module ctd_cmpin (
 
   logic        head_free;
   logic        head_load;
+  logic        load_ready;
+  logic [7:0]  load_bank;
   logic        fifo_push;
   logic        fifo_pop;
   logic [1:0]  fifo_count_next;
@@ -53,7 +55,8 @@ module ctd_cmpin (
   // Head and FIFO moves
   always_comb begin
     head_free = !completion_valid || completion_pop;
-    head_load = head_free && (fifo_count != 2'd0 || input_valid);
+    load_ready = fifo_count != 2'd0 || input_valid;
+    head_load = head_free && load_ready;
     fifo_pop = head_free && fifo_count != 2'd0;
     fifo_push = input_valid && !(head_free && fifo_count == 2'd0);
     fifo_count_next = fifo_count + {1'b0, fifo_push} - {1'b0, fifo_pop};
@@ -86,27 +89,33 @@ module ctd_cmpin (
   end
 
   // Head register
+  // The bank select is cleared with the head, so that the scoreboard can use
+  // it as the request without gating it by the valid bit. The pop arrives
+  // late from the centre, so the head only chooses between its old value and
+  // a value prepared from the FIFO and the input register.
   always_ff @(posedge clk) begin
     if (rst) begin
       completion_valid <= 1'b0;
-    end else begin
-      completion_valid <= head_valid_next;
+      completion_bank <= 8'd0;
+    end else if (head_free) begin
+      completion_valid <= load_ready;
+      completion_bank <= load_bank;
     end
   end
 
-  // Bank select decoded ahead of the arbiters
+  // Head data
   always_comb begin
     if (fifo_count != 2'd0) begin
       head_data_next = fifo_data[fifo_read];
     end else begin
       head_data_next = input_data;
     end
+    load_bank = load_ready ? 8'd1 << head_data_next[41:39] : 8'd0;
   end
 
   always_ff @(posedge clk) begin
-    if (head_load) begin
+    if (head_free) begin
       completion_data <= head_data_next;
-      completion_bank <= 8'd1 << head_data_next[41:39];
     end
   end
 
@@ -126,6 +135,8 @@ module ctd_cmpin (
         else $error("ctd_cmpin: completion FIFO overflow");
       assert (!(completion_pop && !completion_valid))
         else $error("ctd_cmpin: pop of an empty head");
+      assert (completion_valid == (completion_bank != 8'd0))
+        else $error("ctd_cmpin: bank select out of step with the head");
     end
   end
 

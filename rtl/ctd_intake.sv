@@ -1,6 +1,8 @@
 // Front-end intake: the command and export links, the draw-record FIFO, the
 // export header decode and the payload slot free map. Headers are classified
-// together with ctd_ring, which owns the head and the present bits. Payload
+// together with ctd_ring, which owns the head and the present bits. Free slots
+// are picked from the map a cycle ahead into a two-entry pool, whose oldest
+// entry is the slot on offer to the next header. Payload
 // beats of an accepted result go to the payload store, or to the allocator as
 // bypass beats when the ring sent the result straight on, and are dropped
 // otherwise.
@@ -35,6 +37,9 @@ module ctd_intake (
   input  logic         header_take,
   input  logic         header_accept,
   input  logic         header_bypass,
+  output logic         header_empty,
+  output logic         header_load,
+  output logic [15:0]  header_load_seq,
 
   // payload beats to ctd_pstore
   output logic         payload_write_valid,
@@ -91,6 +96,7 @@ module ctd_intake (
   logic [127:0] exp_skid_data;
   logic         exp_skid_valid_next;
   logic         exp_head_free;
+  logic [127:0] exp_load_data;
 
   // result state
   logic [1:0]   payload_remaining;
@@ -105,13 +111,17 @@ module ctd_intake (
   logic [1:0]   header_beats;
   logic         slot_take;
 
-  // slot free map
+  // slot free map and pool
+  localparam int POOL_DEPTH = 2;
   logic [255:0] free_map;
   logic [255:0] release_mask;
-  logic [255:0] allocate_mask;
-  logic [255:0] candidates;
-  logic [7:0]   candidate;
-  logic         candidate_valid;
+  logic [255:0] pick_mask;
+  logic [7:0]   pick;
+  logic         pick_valid;
+  logic         refill;
+  logic [7:0]   pool [POOL_DEPTH];
+  logic [1:0]   pool_count;
+  logic [1:0]   pool_count_next;
 
   // command link edge register
   always_ff @(posedge clk) begin
@@ -200,13 +210,18 @@ module ctd_intake (
     end
   end
 
+  // The ring works out the classification of the next header from its
+  // sequence number as it enters the head register.
+  always_comb begin
+    exp_load_data = exp_skid_valid ? exp_skid_data : exp_data;
+    header_load = exp_head_free && (exp_skid_valid || exp_push);
+    header_load_seq = exp_load_data[127:112];
+  end
+
   always_ff @(posedge clk) begin
-    if (exp_head_free) begin
-      if (exp_skid_valid) begin
-        exp_head_data <= exp_skid_data;
-      end else if (exp_push) begin
-        exp_head_data <= exp_data;
-      end
+    if (header_load) begin
+      exp_head_data <= exp_load_data;
+      header_empty <= exp_load_data[111:89] == 23'd0;
     end
     if (exp_push && (exp_head_free ? exp_skid_valid : !exp_skid_valid)) begin
       exp_skid_data <= exp_data;
@@ -228,7 +243,7 @@ module ctd_intake (
     end else begin
       header_beats = 2'd2;
     end
-    slot_take = header_take && header_accept && (header_count != 23'd0);
+    slot_take = header_take && header_accept && !header_empty;
   end
 
   // payload beats
@@ -253,7 +268,7 @@ module ctd_intake (
       payload_beat <= 1'b0;
       payload_slot <= slot;
       payload_index <= header_seq[8:0];
-      if (!header_accept || (header_count == 23'd0)) begin
+      if (!header_accept || header_empty) begin
         payload_mode <= PAYLOAD_DROP;
       end else if (header_bypass) begin
         payload_mode <= PAYLOAD_BYPASS;
@@ -290,7 +305,7 @@ module ctd_intake (
   assign bypass_beat_index = payload_beat;
   assign bypass_beat_data = exp_head_data;
 
-  // slot free map
+  // released slots
   always_comb begin
     release_mask = '0;
     for (int i = 0; i < 8; i++) begin
@@ -298,44 +313,61 @@ module ctd_intake (
         release_mask[release_slot[i*8 +: 8]] = 1'b1;
       end
     end
-    allocate_mask = '0;
-    if (slot_valid) begin
-      allocate_mask[slot] = 1'b1;
-    end
-    candidates = free_map & ~allocate_mask;
   end
 
-  // first free slot other than the one on offer
+  // lowest free slot as a mask, then encoded from the mask
   always_comb begin
     logic [15:0] group_any;
-    logic [3:0]  group_first [16];
-    logic [3:0]  group_index;
+    logic [15:0] group_pick;
+    logic [15:0] slot_pick;
+    logic        lower_group;
+    logic        lower_slot;
+    lower_group = 1'b0;
+    slot_pick = '0;
     for (int g = 0; g < 16; g++) begin
-      group_any[g] = |candidates[g*16 +: 16];
-      group_first[g] = first_set16(candidates[g*16 +: 16]);
+      group_any[g] = |free_map[g*16 +: 16];
+      group_pick[g] = group_any[g] && !lower_group;
+      lower_group = lower_group || group_any[g];
+      lower_slot = 1'b0;
+      for (int i = 0; i < 16; i++) begin
+        pick_mask[g*16 + i] = group_pick[g] && free_map[g*16 + i] && !lower_slot;
+        lower_slot = lower_slot || free_map[g*16 + i];
+      end
+      slot_pick = slot_pick | pick_mask[g*16 +: 16];
     end
-    group_index = first_set16(group_any);
-    candidate_valid = |group_any;
-    candidate = {group_index, group_first[group_index]};
+    pick_valid = |group_any;
+    pick = {encode16(group_pick), encode16(slot_pick)};
+  end
+
+  // Refill depends on registers only, which keeps the late take off the
+  // free map. Two entries still give a slot to a header in every cycle.
+  always_comb begin
+    refill = pick_valid && (pool_count != 2'(POOL_DEPTH));
+    pool_count_next = pool_count - {1'b0, slot_take} + {1'b0, refill};
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       free_map <= '1;
+      pool_count <= 2'd0;
       slot_valid <= 1'b0;
     end else begin
-      free_map <= (free_map & ~(slot_take ? allocate_mask : '0)) | release_mask;
-      if (slot_take || !slot_valid) begin
-        slot_valid <= candidate_valid;
-      end
+      free_map <= (free_map & ~(refill ? pick_mask : '0)) | release_mask;
+      pool_count <= pool_count_next;
+      slot_valid <= pool_count_next != 2'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (slot_take || !slot_valid) begin
-      slot <= candidate;
+    if (slot_take || (pool_count == 2'd0)) begin
+      pool[0] <= (pool_count == 2'd2) ? pool[1] : pick;
+    end
+    if (pool_count == 2'd1) begin
+      pool[1] <= pick;
     end
   end
+
+  assign slot = pool[0];
 
   // events
   always_ff @(posedge clk) begin
@@ -363,20 +395,20 @@ module ctd_intake (
         else $error("ctd_intake: result accepted without a free payload slot");
       assert ((release_mask & free_map) == '0)
         else $error("ctd_intake: released payload slot was free");
+      for (int k = 0; k < POOL_DEPTH; k++) begin
+        assert (!(pool_count > 2'(k)) || (!free_map[pool[k]] && !release_mask[pool[k]]))
+          else $error("ctd_intake: pooled payload slot %0d is also free", pool[k]);
+      end
+      assert (slot_valid == (pool_count != 2'd0))
+        else $error("ctd_intake: slot offer out of step with the pool");
     end
   end
 
-  function automatic logic [3:0] first_set16(input logic [15:0] bits);
-    logic [6:0] half;
-    logic [2:0] quarter;
-    logic       pair_low;
-    first_set16[3] = bits[7:0] == 8'd0;
-    half = first_set16[3] ? bits[14:8] : bits[6:0];
-    first_set16[2] = half[3:0] == 4'd0;
-    quarter = first_set16[2] ? half[6:4] : half[2:0];
-    first_set16[1] = quarter[1:0] == 2'd0;
-    pair_low = first_set16[1] ? quarter[2] : quarter[0];
-    first_set16[0] = !pair_low;
+  function automatic logic [3:0] encode16(input logic [15:0] one_hot);
+    encode16 = '0;
+    for (int i = 0; i < 16; i++) begin
+      encode16 = encode16 | ({4{one_hot[i]}} & 4'(i));
+    end
   endfunction
 
 endmodule

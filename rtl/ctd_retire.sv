@@ -32,13 +32,14 @@ module ctd_retire (
   logic [8:0]   pointer;
   logic [4:0]   space;
 
-  logic [63:0]  row_select;
+  logic [63:0]  row_select [2];
   logic [7:0]   low_select;
   logic [5:0]   row;
   logic [5:0]   row_plus_one;
   logic [2:0]   low;
-  logic [63:0]  row_plus_one_select;
-  logic [8:0]   crossing;
+  logic [63:0]  row_plus_one_select [2];
+  logic [7:0]   below_low;
+  logic         space_reach;
   logic         row_advance;
   logic [7:0]   low_select_next;
   logic [63:0]  bank_done [8];
@@ -80,14 +81,13 @@ module ctd_retire (
     row = pointer[8:3];
     row_plus_one = row + 6'd1;
     low = pointer[2:0];
-    row_plus_one_select = {row_select[62:0], row_select[63]};
 
     for (int b = 0; b < 8; b++) begin
       for (int r = 0; r < 64; r++) begin
         bank_done[b][r] = done[r*8+b];
       end
-      current_done[b] = (bank_done[b] & row_select) != 64'd0;
-      next_done[b] = (bank_done[b] & row_plus_one_select) != 64'd0;
+      current_done[b] = (bank_done[b] & row_select[b/4]) != 64'd0;
+      next_done[b] = (bank_done[b] & row_plus_one_select[b/4]) != 64'd0;
     end
 
     // Rotate into slot order, bank (low + k) for slot k
@@ -134,24 +134,22 @@ module ctd_retire (
     end
     step[8] = run[7];
 
-    // Slot k of the window is in the next row when low + k >= 8
-    for (int k = 0; k < 9; k++) begin
-      crossing[k] = 1'b0;
-      for (int j = 0; j < 8; j++) begin
-        if (j + k >= 8) begin
-          crossing[k] = crossing[k] | low_select[j];
-        end
-      end
+    // The row advances when every slot from low to the end of the row retires.
+    // This is taken straight from the bank done bits and the queue room, so
+    // the 64 row select enables do not wait for the run.
+    space_reach = 1'b0;
+    for (int j = 0; j < 8; j++) begin
+      below_low[j] = (low_select & ~((8'd2 << j) - 8'd1)) != 8'd0;
+      space_reach = space_reach | (low_select[j] & (space > 5'(7 - j)));
     end
+    row_advance = space_reach && ((current_done | below_low) == 8'hff);
 
     pointer_next = 9'd0;
-    row_advance = 1'b0;
     low_select_next = 8'd0;
     space_keep = 5'd0;
     space_take = 5'd0;
     for (int k = 0; k < 9; k++) begin
       pointer_next = pointer_next | ({9{step[k]}} & (pointer + 9'(k)));
-      row_advance = row_advance | (step[k] & crossing[k]);
       low_select_next = low_select_next | ({8{step[k]}} & ((low_select << (k % 8)) | (low_select >> ((8 - k % 8) % 8))));
       space_keep = space_keep | ({5{step[k]}} & (space - 5'(k)));
       space_take = space_take | ({5{step[k]}} & (space + {2'd0, taken} - 5'(k)));
@@ -160,17 +158,25 @@ module ctd_retire (
 
   // Pointer and queue room
   // The pointer is also kept as one-hot row and bank selects, which feed the
-  // done bit selection directly and keep decoders out of the loop.
+  // done bit selection directly and keep decoders out of the loop. The row
+  // selects are kept four times, for this and the next row and for each half
+  // of the banks, so that each select bit drives only four banks.
   always_ff @(posedge clk) begin
     if (rst) begin
       pointer <= 9'd0;
-      row_select <= 64'd1;
+      for (int h = 0; h < 2; h++) begin
+        row_select[h] <= 64'd1;
+        row_plus_one_select[h] <= 64'd2;
+      end
       low_select <= 8'd1;
       space <= 5'd16;
     end else begin
       pointer <= pointer_next;
       if (row_advance) begin
-        row_select <= row_plus_one_select;
+        for (int h = 0; h < 2; h++) begin
+          row_select[h] <= row_plus_one_select[h];
+          row_plus_one_select[h] <= {row_plus_one_select[h][62:0], row_plus_one_select[h][63]};
+        end
       end
       low_select <= low_select_next;
       if (load) begin
@@ -334,7 +340,9 @@ module ctd_retire (
         else $error("ctd_retire: pointer did not advance by eight from %0d", check_pointer);
       assert (5'd16 - 5'(pointer - head_slot) == space)
         else $error("ctd_retire: queue room %0d out of step", space);
-      assert (row_select == 64'd1 << pointer[8:3] && low_select == 8'd1 << pointer[2:0])
+      assert (row_select[0] == 64'd1 << pointer[8:3] && low_select == 8'd1 << pointer[2:0]
+              && row_select[1] == row_select[0] && row_plus_one_select[1] == row_plus_one_select[0]
+              && row_plus_one_select[0] == {row_select[0][62:0], row_select[0][63]})
         else $error("ctd_retire: one-hot pointer out of step at %0d", pointer);
     end
   end

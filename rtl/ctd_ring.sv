@@ -20,6 +20,9 @@ module ctd_ring #(
   output logic               header_take,
   output logic               header_accept,
   output logic               header_bypass,
+  input  logic               header_empty,
+  input  logic               header_load,
+  input  logic [15:0]        header_load_seq,
 
   // payload stored
   input  logic               pstore_done_valid,
@@ -54,9 +57,14 @@ module ctd_ring #(
   logic         write_arrived;
 
   // classification
-  logic [15:0]  distance;
+  logic [15:0]  present_block;
+  logic         present_cleared;
+  logic         present_written;
+  logic         below_head;
+  logic [6:0]   head_high_next;
   logic         in_window;
   logic         stale;
+  logic         at_head;
   logic         present_hit;
   logic         accept;
   logic         drop;
@@ -75,6 +83,11 @@ module ctd_ring #(
   logic [3:0]   take_lanes;
   logic [4:0]   take_exact;
   logic [15:0]  head_next;
+  logic [4:0]   crossing;
+  logic [15:0]  next_seq [2];
+  logic [15:0]  next_block [2];
+  logic [1:0]   next_cleared;
+  logic [1:0]   next_written;
   logic         row_advance;
   logic [127:0] head_row_select;
   logic [127:0] head_row_select_next;
@@ -91,20 +104,26 @@ module ctd_ring #(
   logic [511:0] arrived_set;
 
   // classification
+  // The window test compares the header with the head in two parts instead of
+  // subtracting them. The present bit comes from sixteen bits picked by the
+  // upper sequence bits a cycle ahead, with that cycle's clear and set, so no
+  // 512-way select sits in front of the take.
   // A bypass also waits for the stream to have been quiet for two cycles,
   // because bypass_ready is registered in the allocator and does not yet
   // show a group that was sent in the last cycle or two.
   always_comb begin
-    distance = header_seq - head;
-    in_window = distance < 16'd512;
-    stale = distance[15];
-    present_hit = present[header_seq[8:0]];
+    below_head = less_than({7'd0, header_seq[8:0]}, {7'd0, head[8:0]});
+    head_high_next = head[15:9] + 7'd1;
+    in_window = below_head ? (header_seq[15:9] == head_high_next) : (header_seq[15:9] == head[15:9]);
+    stale = header_seq[15] ^ head[15] ^ less_than({1'b0, header_seq[14:0]}, {1'b0, head[14:0]});
+    at_head = header_seq == head;
+    present_hit = (present_block[header_seq[3:0]] && !present_cleared) || present_written;
     read_in_flight = |read_lanes;
     stream_busy = (|group_valid) || stream_recent;
 
-    accept = header_valid && in_window && !present_hit && (header_count == 23'd0 || slot_valid);
+    accept = header_valid && in_window && !present_hit && (header_empty || slot_valid);
     drop = header_valid && (stale || (in_window && present_hit));
-    bypass = accept && (header_seq == head) && !read_in_flight && !stream_busy && bypass_ready && (credits != 4'd0);
+    bypass = accept && at_head && !read_in_flight && !stream_busy && bypass_ready && (credits != 4'd0);
 
     header_take = accept || drop;
     header_accept = accept;
@@ -175,10 +194,12 @@ module ctd_ring #(
   end
 
   // head advance: precomputed steps chosen by the take
+  // A bypass never meets a take, because its entry is not present.
   always_comb begin
     head_next = head;
     take_count = 3'd0;
     for (int k = 0; k <= 4; k++) begin
+      crossing[k] = ({1'b0, head[1:0]} + 3'(k)) >= 3'd4;
       if (take_exact[k]) begin
         head_next = head + 16'(k);
         take_count = 3'(k);
@@ -187,7 +208,26 @@ module ctd_ring #(
     if (bypass) begin
       head_next = head + 16'd1;
     end
-    row_advance = head_next[2] != head[2];
+    row_advance = (|(take_exact & crossing)) || (bypass && crossing[1]);
+  end
+
+  // present bits for the header of the next cycle, from the loaded or the held sequence
+  always_comb begin
+    next_seq[0] = header_seq;
+    next_seq[1] = header_load_seq;
+    for (int n = 0; n < 2; n++) begin
+      logic [1:0] bank;
+      bank = next_seq[n][1:0];
+      next_block[n] = present[{next_seq[n][8:4], 4'd0} +: 16];
+      next_cleared[n] = bank_read[bank] && bank_row[bank] == next_seq[n][8:2];
+      next_written[n] = accept && !bypass && header_seq[8:0] == next_seq[n][8:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    present_block <= next_block[header_load];
+    present_cleared <= next_cleared[header_load];
+    present_written <= next_written[header_load];
   end
 
   // present and arrived updates
@@ -305,11 +345,39 @@ module ctd_ring #(
       end
       assert (head_row_select == (128'd1 << head[8:2]))
         else $error("ctd_ring: head row select out of step with the head");
+      assert (!header_valid || (present_hit == present[header_seq[8:0]]))
+        else $error("ctd_ring: present bit out of step for sequence %0d", header_seq);
+      assert (!header_valid || (header_empty == (header_count == 23'd0)))
+        else $error("ctd_ring: empty flag out of step for sequence %0d", header_seq);
+      assert (!header_valid || (in_window == ((header_seq - head) < 16'd512) && stale == (header_seq - head) >= 16'h8000))
+        else $error("ctd_ring: window test wrong for sequence %0d at head %0d", header_seq, head);
       assert (credits <= 4'(CREDITS))
         else $error("ctd_ring: group credits above %0d", CREDITS);
       assert (!pstore_done_valid || (present[pstore_done_index] && !arrived[pstore_done_index]))
         else $error("ctd_ring: payload done for ring entry %0d that is not waiting", pstore_done_index);
     end
   end
+
+  // Unsigned compare written as a four-by-four tree. The plain operator is
+  // built as a carry chain, which was the longest part of the take.
+  function automatic logic less_than(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] bit_less;
+    logic [15:0] bit_equal;
+    logic [3:0]  nibble_less;
+    logic [3:0]  nibble_equal;
+    bit_less = ~a & b;
+    bit_equal = ~(a ^ b);
+    for (int n = 0; n < 4; n++) begin
+      nibble_equal[n] = &bit_equal[4*n +: 4];
+      nibble_less[n] = bit_less[4*n+3]
+                       || (bit_equal[4*n+3] && bit_less[4*n+2])
+                       || (bit_equal[4*n+3] && bit_equal[4*n+2] && bit_less[4*n+1])
+                       || (bit_equal[4*n+3] && bit_equal[4*n+2] && bit_equal[4*n+1] && bit_less[4*n]);
+    end
+    less_than = nibble_less[3]
+                || (nibble_equal[3] && nibble_less[2])
+                || (nibble_equal[3] && nibble_equal[2] && nibble_less[1])
+                || (nibble_equal[3] && nibble_equal[2] && nibble_equal[1] && nibble_less[0]);
+  endfunction
 
 endmodule

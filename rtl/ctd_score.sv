@@ -42,6 +42,11 @@ module ctd_score #(
   logic [15:0]  masked_request [8];
   logic [15:0]  masked_lower [8];
   logic [15:0]  request_lower [8];
+  logic [7:0]   masked_any;
+  logic [15:0]  masked_first [8];
+  logic [15:0]  request_first [8];
+  logic [47:0]  masked_data [8];
+  logic [47:0]  request_data [8];
   logic [47:0]  granted_data [8];
 
   logic [7:0]   write_valid;
@@ -61,10 +66,13 @@ module ctd_score #(
   logic [3:0]   error_count;
 
   // Bank arbiters
+  // The bank select of an empty head is zero, so it is the request as it is.
+  // Both candidates of the round robin select their data before the choice
+  // between them, which keeps the grant out of the data path.
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       for (int p = 0; p < 16; p++) begin
-        request[b][p] = completion_valid[p] && completion_bank[p*8+b];
+        request[b][p] = completion_bank[p*8+b];
       end
       masked_request[b] = request[b] & priority_mask[b];
 
@@ -75,16 +83,18 @@ module ctd_score #(
         request_lower[b][p] = request_lower[b][p-1] || request[b][p-1];
       end
 
-      if (masked_request[b] != 16'd0) begin
-        grant[b] = masked_request[b] & ~masked_lower[b];
-      end else begin
-        grant[b] = request[b] & ~request_lower[b];
-      end
+      masked_any[b] = masked_request[b] != 16'd0;
+      masked_first[b] = masked_request[b] & ~masked_lower[b];
+      request_first[b] = request[b] & ~request_lower[b];
+      grant[b] = masked_any[b] ? masked_first[b] : request_first[b];
 
-      granted_data[b] = 48'd0;
+      masked_data[b] = 48'd0;
+      request_data[b] = 48'd0;
       for (int p = 0; p < 16; p++) begin
-        granted_data[b] = granted_data[b] | ({48{grant[b][p]}} & completion_data[p*48 +: 48]);
+        masked_data[b] = masked_data[b] | ({48{masked_first[b][p]}} & completion_data[p*48 +: 48]);
+        request_data[b] = request_data[b] | ({48{request_first[b][p]}} & completion_data[p*48 +: 48]);
       end
+      granted_data[b] = masked_any[b] ? masked_data[b] : request_data[b];
     end
 
     completion_pop = 16'd0;
@@ -218,6 +228,10 @@ module ctd_score #(
           assert (!(issue_valid[l] && issue_valid[m] && issue_slot[l*9 +: 3] == issue_slot[m*9 +: 3]))
             else $error("ctd_score: issue lanes %0d and %0d share a bank", l, m);
         end
+      end
+      for (int p = 0; p < 16; p++) begin
+        assert (completion_valid[p] == (completion_bank[p*8 +: 8] != 8'd0))
+          else $error("ctd_score: completion head %0d with bank select %b", p, completion_bank[p*8 +: 8]);
       end
       for (int b = 0; b < 8; b++) begin
         assert (!(bank_read_enable[b] && write_ok[b] && bank_read_row[b*6 +: 6] == write_row[b]))
