@@ -87,8 +87,12 @@ payload beats following the header without a gap, is:
    * - 11
      - batch beat at the port
 
-A batch with no payload reaches its port in cycle 9. The bench measures 11 cycles
-(``latency`` run, bench run at commit 0c27ee0).
+This was the first RTL, which the bench measured at 11 cycles (``latency`` run,
+commit 0c27ee0). To shorten the placed paths into the edge payload senders, the
+marked lanes are now registered as they enter each sender, which adds one cycle
+to the payload path: the payload beats reach the port in cycles 9 to 11 and the
+batch beat in cycle 12, the limit (``latency`` run, commit 35f83a0). A batch with
+no payload reaches its port in cycle 9.
 
 Memories
 --------
@@ -433,8 +437,24 @@ other.
 Size
 ----
 
-The planned size of the base is about 48,000 placed instances. Trial synthesis
-counts are recorded here once measured.
+Trial synthesis at three lanes gives 110,122 cells, of which 11,512 are synthesis
+buffers that the floorplan stage removes, with 22,529 flip-flops and 295 clock
+gates (run record: lane count from trial synthesis). Four lanes give 120,178.
+
+The plan's estimate of about 48,000 placed instances was low. It counted 18,000
+flip-flops and 30,000 other cells. The built design has 25% more flip-flops, most
+of them in the 16 port queues (about 6,900) and the allocator (about 4,100), and
+every ASAP7 flip-flop has only an inverted output, which costs about 13,900
+inverters. Nothing in the design is padded, and no function can be cut. The
+planned size of the base is therefore corrected to about 110,000 placed
+instances, taps and repair buffers included, and the final drop's to about
+118,000. The specification's synthesized-cell ceiling of 96,000, with its 1.5
+margin for the size check, still holds the 98,610 logic cells.
+
+Until the outline is fixed at RTL freeze, the trial floorplan uses a core of
+175.716 by 246.24 um (43,268 um2, 1.40 to 1). The scan netlist, taps and macros
+fill about 52% of it, and 56% after placement repair (run record: trial
+placement).
 
 Verification
 ------------

@@ -204,6 +204,13 @@ Signals inside the front end
    * - ``pstore_done_valid``, ``pstore_done_index``
      - pstore to ring
      - the last payload beat of that ring entry is in the banks
+   * - ``header_empty``
+     - intake to ring, registered
+     - the decoded header has no tasks
+   * - ``header_load``, ``header_load_seq``
+     - intake to ring, comb
+     - a header enters decode next cycle, and its sequence, so that the ring can
+       register the present bits of that sequence's block a cycle ahead
 
 Bypass beats leave from the export head register, so beat 0 can be on
 ``bypass_beat_*`` in the same cycle as its group on the group stream. The ring

@@ -18,6 +18,7 @@ SCAN       := $(FLOW_BUILD)/scan/scan.odb
 GLOBAL     := $(FLOW_BUILD)/global/global.odb
 RESIZE     := $(FLOW_BUILD)/resize/resize.odb
 DETAIL     := $(FLOW_BUILD)/detail/detail.odb
+REPAIR     := $(FLOW_BUILD)/repair/repair.odb
 TIMES      := $(FLOW_BUILD)/stage_times.txt
 
 # Each stage runs in its own folder, logs there and records its run time.
@@ -29,7 +30,7 @@ define run_stage
 	tail -n 3 $(FLOW_BUILD)/$(1)/$(1).log; exit $$status
 endef
 
-.PHONY: synth floorplan pdn taps scan global resize detail place report picture ci-place check-floorplan check-floorplan-test
+.PHONY: congestion repair groute synth floorplan pdn taps scan global resize detail place report picture ci-place check-floorplan check-floorplan-test
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
@@ -39,7 +40,8 @@ scan: $(SCAN)
 global: $(GLOBAL)
 resize: $(RESIZE)
 detail: $(DETAIL)
-place: $(DETAIL) report
+repair: $(REPAIR)
+place: $(REPAIR) report
 
 $(NETLIST): $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/settings.tcl
 	@mkdir -p $(FLOW_BUILD)/synth
@@ -70,11 +72,14 @@ $(RESIZE): $(GLOBAL) $(FLOW_DIR)/resize.tcl
 $(DETAIL): $(RESIZE) $(FLOW_DIR)/place_detail.tcl
 	$(call run_stage,detail,$(RESIZE),place_detail.tcl)
 
-report: $(DETAIL) $(FLOW_DIR)/report.tcl
-	$(call run_stage,report,$(DETAIL),report.tcl)
+$(REPAIR): $(DETAIL) $(FLOW_DIR)/repair_timing.tcl
+	$(call run_stage,repair,$(DETAIL),repair_timing.tcl)
 
-picture: $(DETAIL) $(FLOW_DIR)/picture.tcl
-	ODB=$(DETAIL) IMAGE=$(FLOW_BUILD)/detail/capim_td.png QT_QPA_PLATFORM=offscreen $(OPENROAD) $(FLOW_DIR)/picture.tcl
+report: $(REPAIR) $(FLOW_DIR)/report.tcl
+	$(call run_stage,report,$(REPAIR),report.tcl)
+
+picture: $(REPAIR) $(FLOW_DIR)/picture.tcl
+	ODB=$(REPAIR) IMAGE=$(FLOW_BUILD)/repair/capim_td.png QT_QPA_PLATFORM=offscreen $(OPENROAD) $(FLOW_DIR)/picture.tcl
 
 # CI: the flow through global placement, then the checks that fail it
 ci-place: $(GLOBAL) check-floorplan check-floorplan-test
@@ -90,3 +95,12 @@ check-floorplan-test: $(GLOBAL) $(FLOW_DIR)/check_floorplan.tcl
 	    > $(FLOW_BUILD)/check_floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan passed a bad settings file"; exit 1; \
 	else grep -q "FAIL.*clu3" $(FLOW_BUILD)/check_floorplan_bad.log && echo "check_floorplan rejects the bad case"; fi
+
+# Trial global route for congestion, from the detailed placement
+groute: $(REPAIR) $(FLOW_DIR)/groute.tcl
+	$(call run_stage,groute,$(REPAIR),groute.tcl)
+
+# Congestion map from the trial global route's guides
+congestion: groute flow/congestion_map.py
+	$(PYTHON) flow/congestion_map.py $(FLOW_BUILD)/groute/guides.txt $(FLOW_BUILD)/groute/die.txt $(FLOW_BUILD)/groute/congestion.pgm
+	convert $(FLOW_BUILD)/groute/congestion.pgm -resize 400x400 $(FLOW_BUILD)/groute/congestion.png

@@ -1,0 +1,64 @@
+Capim-TD runs
+=============
+
+One row per run that decided something. WNS and TNS are setup at SS in ps, hold
+is the worst hold slack at FF in ps, all with placement parasitics unless the
+stage says otherwise. Overflow and DRC are given once routing has run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cell area, utilization
+   * - lane count (record: lanes)
+     - 0c27ee0
+     - synthesis and bench
+     - not timed
+     -
+     -
+     -
+     -
+     - 20,378 um2 with macros
+   * - trial placement 1 (record: trial placement)
+     - integration build before 0c27ee0, four lanes
+     - detailed placement
+     - -469.4
+     - -353,064
+     - -13.8
+     - not run
+     - not run
+     - 22,859 um2, 53%
+   * - trial placement 2 (record: trial placement)
+     - mid-way through the timing changes, three lanes, not committed
+     - detailed placement
+     - -356.7
+     - -102,642
+     - -11.0
+     - not run
+     - not run
+     - 54 to 55%
+   * - trial placement 3 (record: trial placement)
+     - 35f83a0
+     - detailed placement, then setup repair
+     - -2.5
+     - -6.9
+     - -10.8
+     - 0 at global route (before setup repair)
+     - not run
+     - 24,048 um2, 56%
+   * - trial placement 4 (record: trial placement)
+     - 35f83a0
+     - run 3 rebuilt from synthesis; setup repair; global route
+     - -1.6 (-177.4 at global route)
+     - -6.8
+     - -11.5
+     - 0
+     - not run
+     - 24,111 um2, 56%
