@@ -62,8 +62,7 @@ closes with a line `N passed, N failed`.
 
 ## Documents
 
-- doc/specification.rst: the specification, with the floorplan and clocking
-- doc/interface.rst: ports, formats, registers and resets
-- doc/units.rst: units and the signals between them
-- doc/design_review.rst: the review table
-- runs/: the run table and run records
+doc/ holds the Capim-TD specification (with the floorplan and clocking), the
+Capim-TD interface (ports, formats, registers and resets), Capim-TD units and
+internal interfaces, and the Capim-TD design review table. runs/ holds the run
+table and the run records.
