@@ -540,6 +540,24 @@ module capim_td_tb;
   int round_robin_last = CLUSTERS - 1;
   bit round_robin_check = 1'b0;
 
+  function automatic int next_enabled(int after);
+    for (int step = 1; step <= CLUSTERS; step++)
+      if (enable_mask[(after + step) % CLUSTERS]) return (after + step) % CLUSTERS;
+    return -1;
+  endfunction
+
+  // At light load every enabled cluster is eligible, so batches go round robin
+  // over the enabled clusters, from cluster 0 after a core reset. Batches of one
+  // cycle can reach their ports in any order, so they are checked in batch order.
+  function automatic void follow_round_robin(int index);
+    int expected;
+    expected = next_enabled(round_robin_last);
+    if (round_robin_check && batch_cluster[index] != expected)
+      fail($sformatf("cluster %0d: batch %0d, round robin over CLUSTER_ENABLE %04h expected cluster %0d after %0d",
+                     batch_cluster[index], index, enable_mask, expected, round_robin_last));
+    round_robin_last = batch_cluster[index];
+  endfunction
+
   function automatic void check_batch(int n, bit [95:0] data);
     int slot;
     int index;
@@ -577,12 +595,6 @@ module capim_td_tb;
       fail($sformatf("cluster %0d: batch %0d dispatched while CONTROL.PAUSE is set", n, index));
     if (index <= cluster_last_batch[n])
       fail($sformatf("cluster %0d: batch %0d after batch %0d", n, index, cluster_last_batch[n]));
-    // At light load every cluster is eligible, so the choice is plain round robin
-    // from cluster 0 after a core reset.
-    if (round_robin_check && n != (round_robin_last + 1) % CLUSTERS)
-      fail($sformatf("cluster %0d: batch %0d, round robin expected cluster %0d", n, index, (round_robin_last + 1) % CLUSTERS));
-    round_robin_last = n;
-
     if (data[76] != batch_last[index] || int'(data[74:70]) != batch_count_m1[index] ||
         data[69:38] != batch_first_task[index] || int'(data[37:16]) != batch_offset[index] ||
         data[15:8] != batch_draw_id[index] || data[7:0] != 8'h00)
@@ -635,7 +647,10 @@ module capim_td_tb;
     batch_seen_cycle[index] = cycle;
     batch_cluster[index] = n;
     cluster_last_batch[n] = index;
-    while (batch_oldest_unseen < batch_group.size() && batch_seen[batch_oldest_unseen]) batch_oldest_unseen++;
+    while (batch_oldest_unseen < batch_group.size() && batch_seen[batch_oldest_unseen]) begin
+      follow_round_robin(batch_oldest_unseen);
+      batch_oldest_unseen++;
+    end
     expected_issued++;
     cluster_received[n]++;
     if (cluster_received[n] - cluster_retired_estimate[n] > CREDITS + pair_bonus[n])
@@ -1585,6 +1600,35 @@ module capim_td_tb;
     end
   endtask
 
+  // groups of up to LANES batches, one at a time, under changing CLUSTER_ENABLE masks
+  task automatic reuse_enabled(input int count);
+    bit [31:0] lanes;
+    bit [15:0] mask;
+    int base;
+    apb_read(ADDR_LANES, lanes);
+    configure_traffic();
+    fabric_auto = 1'b0;
+    fabric_offer = 100;
+    fabric_gap = 0;
+    latency_min = 8;
+    latency_max = 24;
+    base = group_tasks.size();
+    new_draw(count);
+    for (int i = 0; i < count; i++) add_group(urange(1, 32 * int'(lanes)), urange(0, 32));
+    for (int i = 0; i < count; i++) begin
+      // A cycle's batches are placed together on different clusters, and with
+      // fewer enabled clusters than lanes the block stops dispatching.
+      if (i % 2 == 0) begin
+        do mask = 16'(random32()) & (chance(1, 2) ? 16'(random32()) : 16'hFFFF);
+        while ($countones(mask) < int'(lanes));
+        write_cluster_enable(mask);
+      end
+      fabric_manual.push_back(base + i);
+      wait_group_retired(base + i, 2000);
+    end
+    write_cluster_enable(16'hFFFF);
+  endtask
+
   task automatic run_slot_reuse();
     round_robin_check = 1'b1;
     reuse_groups(300);
@@ -1594,6 +1638,7 @@ module capim_td_tb;
     core_reset(CORE_RESET_CYCLES);
     wait_cycles(20);
     reuse_groups(80);
+    reuse_enabled(160);
     finish_run();
   endtask
 
@@ -1609,6 +1654,28 @@ module capim_td_tb;
     wait_cycles(3000);
     draw_auto = 1'b0;
     finish_run();
+  endtask
+
+  // Bypassed groups wait under PAUSE with their payload entries taken, and the
+  // groups read from the store behind them must find other entries.
+  task automatic paused_bypass(input int count);
+    int base;
+    configure_traffic();
+    fabric_auto = 1'b0;
+    fabric_offer = 100;
+    fabric_gap = 0;
+    set_pause(1'b1);
+    base = group_tasks.size();
+    new_draw(count);
+    for (int i = 0; i < count; i++) add_group(urange(1, 64), urange(1, 32));
+    wait_cycles(40);
+    for (int i = 0; i < count; i++) begin
+      fabric_manual.push_back(base + i);
+      wait_cycles(urange(12, 24));
+    end
+    while (fabric_busy() || fabric_manual.size() > 0) @(negedge clk);
+    wait_cycles(50);
+    set_pause(1'b0);
   endtask
 
   task automatic run_payload_delay();
@@ -1635,6 +1702,9 @@ module capim_td_tb;
     draw_auto = 1'b1;
     wait_cycles(3000);
     draw_auto = 1'b0;
+    finish_run();
+
+    paused_bypass(24);
     finish_run();
   endtask
 
@@ -1697,8 +1767,8 @@ module capim_td_tb;
     configure_traffic();
     latency_min = 40;
     latency_max = 100;
-    // slots never issued
-    for (int i = 0; i < 4; i++) inject_completion(urange(0, CLUSTERS - 1), urange(0, BATCH_SLOTS - 1), -1);
+    // every slot, none issued yet
+    for (int slot = 0; slot < BATCH_SLOTS; slot++) inject_completion(urange(0, CLUSTERS - 1), slot, -1);
     while (injections_pending > 0) @(negedge clk);
     draw_auto = 1'b1;
     wait_cycles(1000);
