@@ -146,3 +146,15 @@ findings are added in the same form, below the first nine.
        so neither changes. ``LANES`` is set to 3, whose requirement (2.625 batches
        per cycle) the slot window allows. See the specification, Choice of LANES.
      - ``workload`` at ``LANES`` 3 and 4; ``group_sizes`` at both.
+   * - L7
+     - With fewer clusters enabled than ``LANES``, dispatch stops. With
+       ``CLUSTER_ENABLE`` at 0x0003 and groups of three batches, none of 12 batches
+       left in 3,000 cycles, and traffic resumed once all clusters were enabled
+       again. The batches of one cycle are placed together on different clusters
+       or not at all.
+     - minor
+     - The interface requires at least ``LANES`` enabled clusters while batches
+       are pending, which still lets software disable any 13 of the 16. The RTL
+       is unchanged.
+     - Found with a bench probe that was not kept. ``slot_reuse`` keeps at least
+       ``LANES`` clusters enabled under its random masks.

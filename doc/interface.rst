@@ -272,6 +272,11 @@ cluster after the one that took the batch before it. At light load, when every
 enabled cluster is eligible, consecutive batches therefore go to consecutive
 enabled clusters.
 
+``CLUSTER_ENABLE`` must keep at least ``LANES`` clusters (three) enabled while
+batches are pending. The batches of one cycle are placed together on different
+clusters or not at all, so with fewer enabled clusters a group of ``LANES`` or
+more batches is never placed and dispatch stops until more clusters are enabled.
+
 Completion ports
 ----------------
 

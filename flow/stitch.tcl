@@ -170,7 +170,7 @@ proc buffer_groups {pins size prefix master driver_net} {
             incr sum_x $x
             incr sum_y $y
         }
-        set net [odb::dbNet_create $block "$prefix$index"]
+        set net [odb::dbNet_create $block "$prefix${index}_net"]
         set buffer [odb::dbInst_create $block $master "$prefix$index"]
         [$buffer findITerm A] connect $driver_net
         [$buffer findITerm Y] connect $net
