@@ -7,14 +7,19 @@ SIGNOFF    ?= signoff
 
 export FLOW_HOME ?= /opt/orfs/flow
 
-include flow/flow.mk
+.DEFAULT_GOAL := help
 
-.PHONY: help lint bench model early ci ci-function ci-early
+include flow/flow.mk
+include checks/checks.mk
+
+.PHONY: help lint bench model early ci ci-function ci-early signoff
 
 help:
 	@echo "make bench        bench runs on the RTL through signoff (design, bench)"
 	@echo "make model        Murphi protocol models and the throughput model"
 	@echo "make place        synthesis to detailed placement with timing report"
+	@echo "make route        clock tree, routing, fill and GDS"
+	@echo "make signoff      the flow to GDS, the signoff command and the own checks"
 	@echo "make ci           what CI runs"
 
 lint:
@@ -33,10 +38,14 @@ early: $(GLOBAL)
 	$(SIGNOFF) run $(CONFIG) --early $(GLOBAL) --out build/signoff/early
 
 ci-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci-function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 ci-early: $(GLOBAL)
 	$(SIGNOFF) run $(CONFIG) --early $(GLOBAL) --out build/signoff/ci-early
 
 ci:
 	bash scripts/ci.sh
+
+# Hours: the whole flow, then every check. Not part of CI.
+signoff:
+	bash scripts/signoff.sh

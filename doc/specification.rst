@@ -374,10 +374,22 @@ bound these held buses with a maximum delay of one core period, and the core
 reset flag crosses to ``apb_clk`` through a ``ctd_sync`` of its own.
 
 The clock tree is balanced across the die, so that the port registers on both
-long edges land within 5% of the period (53 ps) of the mean clock arrival. The
-macros' clock pins are leaves of the same tree, joined after it is built, so that
-their 50 ps of hold is met by clocking rather than by delay cells where that
-works.
+long edges land within 5% of the period (53 ps) of the mean clock arrival.
+
+Synthesis gives each register enable one clock gate, with up to 279 registers
+spread across the block. The tree builder puts such a gate high in the tree, and
+its enable then loses most of a cycle to the subtree below the gate (setup at
+the gates was -243 ps after the first tree). Before the tree is built, each gate
+is therefore copied until no copy drives more than 24 registers, and each copy
+is placed among its own registers. The 299 gates of the base become 931.
+
+The macros' clock pins are taken off the clock net before the tree is built, or
+the builder gives them a tree of their own that arrives far ahead of the
+registers. Afterwards each bank gets a clock buffer of its own beside its clock
+pins, fed from a tree buffer that leads the registers' mean arrival by about
+40 ps plus that buffer's delay. The early clock pays part of the banks' 50 ps of
+hold, and delay cells pay the rest. Joining a tree net directly, without the
+local buffer, left 120 ps of wire delay on the bank's clock pin.
 
 Resets are synchronous, because the kit's scan flip-flops have no asynchronous
 reset. ``rst_n`` enters a register and then a pipelined tree of replicated reset
@@ -429,7 +441,17 @@ Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps with a macr
 grid that joins the banks' M4 pins, and a mesh on M8 and M9 joined to M6 through
 M7. The block is fed at M9 through a bump array. Each bump is fed over its pad
 footprint on the M9 straps, never at one point, because M9 is thin, and each
-rail's bumps are at most 40 um apart. The static drop is at most 2% per rail with
+rail's bumps are at most 40 um apart.
+
+The M8 and M9 straps are 1.6 um wide with a VDD and VSS pair every 20 um. The
+bumps have 12 um pads and sit on straps of their own rail, 40 um apart along
+each strap, and neighbouring straps of one rail are staggered by 20 um. A rail's
+nearest bumps are therefore 28 um apart diagonally and 40 um along a strap, and
+the closest bumps of the two rails are 20 um apart, which leaves 8 um between
+pads. On the base core this gives 54 bumps per rail on 9 straps. Sign-off feeds
+each bump at 13 points, one per micron along its strap over the pad's 12 um.
+The points are generated from the power grid by the flow's ``bumps`` step and
+committed with the sign-off configuration. The static drop is at most 2% per rail with
 3.0 mW per payload bank, 2.5 mW per ring bank and 2.0 mW per scoreboard bank
 (38 mW for the macros alone), so the payload banks are not packed against each
 other.

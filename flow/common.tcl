@@ -24,6 +24,12 @@ proc bar_cells {} {
     set_dont_use [get_lib_cells {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN*}]
 }
 
+# The hold buffers (HB*) fall under the platform's bar on *xp* sizes. They are freed for hold
+# repair only, where one replaces two or three plain buffers.
+proc free_hold_cells {} {
+    unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+}
+
 proc set_parasitic_estimates {} {
     global platform m8_m9_rc
     source $platform/setRC.tcl

@@ -5,10 +5,12 @@ FLOW_BUILD ?= build/flow-dev
 PYTHON     ?= python3
 YOSYS      ?= yosys
 OPENROAD   ?= openroad -no_init -exit
+OPENROAD_TCLSH ?= tclsh
 RTL_FILES  ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 FUNC_SDC   := constraints/capim_td.func.sdc
 SHIFT_SDC  := constraints/capim_td.shift.sdc
 FLOW_TCL   := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/common.tcl
+ROUTE_TCL  := $(FLOW_TCL) $(FLOW_DIR)/settings_route.tcl
 
 NETLIST    := $(FLOW_BUILD)/synth/capim_td.v
 FLOORPLAN  := $(FLOW_BUILD)/floorplan/floorplan.odb
@@ -19,7 +21,27 @@ GLOBAL     := $(FLOW_BUILD)/global/global.odb
 RESIZE     := $(FLOW_BUILD)/resize/resize.odb
 DETAIL     := $(FLOW_BUILD)/detail/detail.odb
 REPAIR     := $(FLOW_BUILD)/repair/repair.odb
+GATES      := $(FLOW_BUILD)/gates/gates.odb
+TREE       := $(FLOW_BUILD)/tree/tree.odb
+CTS        := $(FLOW_BUILD)/cts/cts.odb
+SCAN_HOLD  := $(FLOW_BUILD)/scan_hold/scan_hold.odb
+GRT        := $(FLOW_BUILD)/grt/route_global.odb
+DRT        := $(FLOW_BUILD)/drt/route_detail.odb
+FINAL      := $(FLOW_BUILD)/final/capim_td.odb
+GDS        := $(FLOW_BUILD)/final/capim_td.gds
 TIMES      := $(FLOW_BUILD)/stage_times.txt
+
+# Stages follow the content of their inputs, not their dates: each input has a stamp that is
+# rewritten only when the file's hash changes.
+STAMPS     := $(FLOW_BUILD)/stamps
+content     = $(patsubst %,$(STAMPS)/%.sha,$(1))
+
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(dir $@); sum=$$(sha256sum $* | cut -d' ' -f1); \
+	[ "$$(cat $@ 2>/dev/null)" = "$$sum" ] || echo $$sum > $@
+
+.PHONY: FORCE
+FORCE:
 
 # Each stage runs in its own folder, logs there and records its run time.
 define run_stage
@@ -30,7 +52,7 @@ define run_stage
 	tail -n 3 $(FLOW_BUILD)/$(1)/$(1).log; exit $$status
 endef
 
-.PHONY: congestion repair groute synth floorplan pdn taps scan global resize detail place report picture ci-place check-floorplan check-floorplan-test
+.PHONY: bumps gates tree cts scan_hold grt drt final gds route congestion repair groute synth floorplan pdn taps scan global resize detail place report picture ci-place check-floorplan check-floorplan-test
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
@@ -43,37 +65,85 @@ detail: $(DETAIL)
 repair: $(REPAIR)
 place: $(REPAIR) report
 
-$(NETLIST): $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/settings.tcl
+$(NETLIST): $(call content,$(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/settings.tcl)
 	@mkdir -p $(FLOW_BUILD)/synth
 	@start=$$(date +%s); \
 	STAGE_DIR=$(FLOW_BUILD)/synth RTL_FILES="$(abspath $(RTL_FILES))" $(YOSYS) -c $(FLOW_DIR)/synth.tcl > $(FLOW_BUILD)/synth/synth.log 2>&1; \
 	status=$$?; echo "synth $$(( $$(date +%s) - start )) s exit $$status" >> $(TIMES); \
 	tail -n 3 $(FLOW_BUILD)/synth/synth.log; exit $$status
 
-$(FLOORPLAN): $(NETLIST) $(FUNC_SDC) $(FLOW_TCL) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/pins.tcl
+$(FLOORPLAN): $(NETLIST) $(call content,$(FUNC_SDC) $(FLOW_TCL) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/pins.tcl)
 	@mkdir -p $(FLOW_BUILD)/floorplan
 	$(call run_stage,floorplan,$(NETLIST),floorplan.tcl)
 
-$(PDN): $(FLOORPLAN) $(FLOW_DIR)/pdn.tcl
+$(PDN): $(FLOORPLAN) $(call content,$(FLOW_DIR)/pdn.tcl)
 	$(call run_stage,pdn,$(FLOORPLAN),pdn.tcl)
 
-$(TAPS): $(PDN) $(FLOW_DIR)/taps.tcl
+$(TAPS): $(PDN) $(call content,$(FLOW_DIR)/taps.tcl)
 	$(call run_stage,taps,$(PDN),taps.tcl)
 
-$(SCAN): $(TAPS) $(FLOW_DIR)/scan.tcl
+$(SCAN): $(TAPS) $(call content,$(FLOW_DIR)/scan.tcl)
 	$(call run_stage,scan,$(TAPS),scan.tcl)
 
-$(GLOBAL): $(SCAN) $(FLOW_DIR)/place_global.tcl $(FLOW_DIR)/stitch.tcl
+$(GLOBAL): $(SCAN) $(call content,$(FLOW_DIR)/place_global.tcl $(FLOW_DIR)/stitch.tcl)
 	$(call run_stage,global,$(SCAN),place_global.tcl)
 
-$(RESIZE): $(GLOBAL) $(FLOW_DIR)/resize.tcl
+$(RESIZE): $(GLOBAL) $(call content,$(FLOW_DIR)/resize.tcl)
 	$(call run_stage,resize,$(GLOBAL),resize.tcl)
 
-$(DETAIL): $(RESIZE) $(FLOW_DIR)/place_detail.tcl
+$(DETAIL): $(RESIZE) $(call content,$(FLOW_DIR)/place_detail.tcl)
 	$(call run_stage,detail,$(RESIZE),place_detail.tcl)
 
-$(REPAIR): $(DETAIL) $(FLOW_DIR)/repair_timing.tcl
+$(REPAIR): $(DETAIL) $(call content,$(FLOW_DIR)/repair_timing.tcl)
 	$(call run_stage,repair,$(DETAIL),repair_timing.tcl)
+
+gates: $(GATES)
+tree: $(TREE)
+cts: $(CTS)
+scan_hold: $(SCAN_HOLD)
+grt: $(GRT)
+drt: $(DRT)
+final: $(FINAL)
+gds: $(GDS)
+route: $(GDS)
+
+$(GATES): $(REPAIR) $(call content,$(ROUTE_TCL) $(FLOW_DIR)/gates.tcl)
+	$(call run_stage,gates,$(REPAIR),gates.tcl)
+
+$(TREE): $(GATES) $(call content,$(ROUTE_TCL) $(FLOW_DIR)/tree.tcl)
+	$(call run_stage,tree,$(GATES),tree.tcl)
+
+$(CTS): $(TREE) $(call content,$(ROUTE_TCL) $(FLOW_DIR)/cts.tcl)
+	$(call run_stage,cts,$(TREE),cts.tcl)
+
+$(SCAN_HOLD): $(CTS) $(call content,$(ROUTE_TCL) $(SHIFT_SDC) $(FLOW_DIR)/scan_hold.tcl)
+	$(call run_stage,scan_hold,$(CTS),scan_hold.tcl,SDC=$(SHIFT_SDC))
+
+$(GRT): $(SCAN_HOLD) $(call content,$(ROUTE_TCL) $(FLOW_DIR)/route_global.tcl)
+	$(call run_stage,grt,$(SCAN_HOLD),route_global.tcl)
+
+$(DRT): $(GRT) $(call content,$(ROUTE_TCL) $(FLOW_DIR)/route_detail.tcl)
+	$(call run_stage,drt,$(GRT),route_detail.tcl)
+
+$(FINAL): $(DRT) $(call content,$(ROUTE_TCL) $(FLOW_DIR)/finish.tcl)
+	$(call run_stage,final,$(DRT),finish.tcl)
+
+# Bump feed points for sign-off's IR check, from the power grid; the committed copy must match.
+BUMPS := signoff/capim_td.bumps.toml
+bumps: $(PDN) $(call content,$(FLOW_DIR)/settings_route.tcl $(FLOW_DIR)/bumps.tcl)
+	INPUT=$(PDN) OUTPUT=$(FLOW_BUILD)/pdn/bumps.toml $(OPENROAD) $(FLOW_DIR)/bumps.tcl > $(FLOW_BUILD)/pdn/bumps.log 2>&1 || (tail $(FLOW_BUILD)/pdn/bumps.log; exit 1)
+	diff -q $(FLOW_BUILD)/pdn/bumps.toml $(BUMPS) || (echo "$(BUMPS) is stale: copy $(FLOW_BUILD)/pdn/bumps.toml"; exit 1)
+
+# GDS: the final DEF streamed with the cells' layouts. The banks are abstracts with no layout.
+KLAYOUT_LYT := $(FLOW_BUILD)/final/klayout.lyt
+$(GDS): $(FINAL)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    --output $(KLAYOUT_LYT) --reference-dir $(FLOW_BUILD)/final \
+	    --lef-files $$($(OPENROAD_TCLSH) $(FLOW_DIR)/lefs.tcl)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=capim_td -rd in_def=$(FLOW_BUILD)/final/capim_td.def \
+	    -rd in_files="$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds" -rd seal_file= \
+	    -rd out_file=$@ -rd tech_file=$(KLAYOUT_LYT) -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/final/gds.log 2>&1 || (tail $(FLOW_BUILD)/final/gds.log; rm -f $@; exit 1)
 
 report: $(REPAIR) $(FLOW_DIR)/report.tcl
 	$(call run_stage,report,$(REPAIR),report.tcl)

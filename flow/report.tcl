@@ -1,7 +1,8 @@
 # Placed timing at the slow corner, hold at the fast one
 source [file dirname [info script]]/common.tcl
+set ::clock_tree_built [expr {[info exists ::env(PROPAGATED)] && $::env(PROPAGATED)}]
 open_stage $::env(INPUT)
-estimate_parasitics -placement
+estimate_parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "-placement"}]
 
 set report $stage_dir/timing.rpt
 report_checks -path_delay max -scenes slow -path_group core_clk -group_path_count 5 \

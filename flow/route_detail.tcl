@@ -1,0 +1,24 @@
+# Detailed routing stage, with antenna repair
+source [file dirname [info script]]/common.tcl
+source $flow_dir/settings_route.tcl
+set ::clock_tree_built 1
+open_stage $::env(INPUT)
+# Detailed routing is most of the flow's time and repeats exactly only at a fixed thread count.
+set_thread_count 12
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+if {![grt::have_routes]} {
+    global_route -congestion_report_file $stage_dir/congestion.rpt
+}
+
+set route_args [list -output_drc $stage_dir/route_drc.rpt -output_maze $stage_dir/maze.log \
+    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
+    -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $stage_dir/antennas.rpt
+save_stage route_detail

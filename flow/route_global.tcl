@@ -1,0 +1,46 @@
+# Global routing stage, with repair on its parasitics
+source [file dirname [info script]]/common.tcl
+source $flow_dir/settings_route.tcl
+set ::clock_tree_built 1
+open_stage $::env(INPUT)
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+pin_access
+global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts "after global route"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair on global-route parasitics; the placer's moves are routed again incrementally.
+set_placement_padding -global -left 1 -right 1
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 8
+free_hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt
+
+repair_antennas -ratio_margin 30
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+estimate_parasitics -global_routing
+puts "after repair"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+write_guides $stage_dir/guides.txt
+save_stage route_global
