@@ -43,11 +43,14 @@ holds a marked batch of the group, ahead of the batch.
 
 Clusters send completions on their own ports. The completion FIFOs at the edges
 feed per-bank write arbiters at the centre, which write the completion into the
-scoreboard and set its done bit. Each cycle the retirement loop counts the done
-slots in a row at its pointer, up to eight, and moves the pointer past them. The
-retired records are read from the scoreboard into the output queue, and leave
-four to a raster beat. Their credits return to the choice logic, and the last
-batch of each group frees the group's payload slot.
+scoreboard and set its done bit. The grant returns to the edge from a register
+one cycle later, which keeps the long wires to each edge out of a loop, and a
+port can therefore pass one completion every two cycles. Each cycle the
+retirement loop counts the done slots in a row at its pointer, up to eight, and
+moves the pointer past them. The retired records are read from the scoreboard
+into the output queue, and leave four to a raster beat. Their credits return to
+the choice logic, and the last batch of each group frees the group's payload
+slot.
 
 Units and pipeline
 ------------------
@@ -348,8 +351,10 @@ The scoreboard window
     a slot is held for about the longest completion latency (160 cycles) plus the
     dispatch and completion pipelines (15 to 25 cycles under load). With 512 slots
     the rate cannot pass about 512 / 180 = 2.85 batches per cycle. The bench
-    measures 2,899 batches per kcycle at ``LANES`` 4 and 2,832 at ``LANES`` 3
-    (``workload`` run; see the run record of the lane choice). More slots would
+    measured 2,899 batches per kcycle at ``LANES`` 4 and 2,832 at ``LANES`` 3
+    on the first RTL (``workload`` run; see the run record of the lane choice).
+    Three lanes give 2,796 after the timing changes of the trial placement and
+    2,792 with the registered completion pop (``workload`` run, RTL of the freeze). More slots would
     need other memories, and the workload may not change once measured, so four
     lanes cannot meet seven eighths of their count on this workload.
 

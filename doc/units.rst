@@ -289,8 +289,8 @@ Signals inside the completion side
      - cmpin to score, registered
      - head of each completion FIFO and its bank, one-hot
    * - ``completion_pop[16]``
-     - score to cmpin, comb
-     - arbiter grant; pops the FIFO
+     - score to cmpin, registered
+     - grant of the previous cycle, which frees the head
    * - ``done[512]``
      - score to retire, registered
      - done vector
@@ -304,9 +304,19 @@ Signals inside the completion side
      - retire to score
      - slots whose issued and done bits are cleared
 
-``completion_pop`` is the one combinational signal from the centre to the edges.
-It keeps one completion per cycle per port with a registered ready, because the
-head register is the third place behind the two-entry FIFO. Issued and done bits
-are cleared one cycle after retirement, which keeps the clear off the loop. The
-window never covers those slots again in that cycle, and a late duplicate still
-finds its slot done.
+``completion_pop`` is registered at the centre, so no path runs from an edge to
+the arbiters and back in one cycle. A head granted in cycle t is still at the
+edge in cycle t+1, when its pop arrives, and the arbiters mask the port while its
+pop is high to avoid taking it twice. The next head on that port can be granted
+in cycle t+2, so a port passes at most one completion every two cycles. The
+workload brings about 0.17 per port per cycle (2,792 batches per kcycle over 16
+ports).
+
+``cmp<n>_ready`` is registered and is high only while the head and the FIFO hold
+at most one completion. A beat taken under ready leaves the input register a
+cycle later and then finds at most two of the three places behind it filled, so
+the FIFO cannot overflow, however late the pop comes.
+
+Issued and done bits are cleared one cycle after retirement, which keeps the
+clear off the loop. The window never covers those slots again in that cycle, and
+a late duplicate still finds its slot done.

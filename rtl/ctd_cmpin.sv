@@ -2,10 +2,11 @@
 //
 // A completion is taken into an input register at the edge, moves to the head
 // register when the head is free and otherwise waits in a two-entry FIFO. The
-// head register feeds the bank arbiters in the scoreboard, which pop it when
-// they grant it. cmp_ready is registered and only stays high while the head
-// and the FIFO hold at most one completion, which leaves room for the one in
-// the input register and one more on the link, so no beat is ever lost.
+// head register feeds the bank arbiters in the scoreboard, and the grant comes
+// back one cycle later as a registered pop, which frees the head. cmp_ready is
+// registered and is high only while the head and the FIFO hold at most one
+// completion. A beat taken under ready finds at most two of those three places
+// filled when it leaves the input register, so it fits however late the pop is.
 
 module ctd_cmpin (
   input  logic        clk,
@@ -90,9 +91,10 @@ module ctd_cmpin (
 
   // Head register
   // The bank select is cleared with the head, so that the scoreboard can use
-  // it as the request without gating it by the valid bit. The pop arrives
-  // late from the centre, so the head only chooses between its old value and
-  // a value prepared from the FIFO and the input register.
+  // it as the request without gating it by the valid bit. The pop leaves a
+  // register at the centre but still arrives late, after the wire across half
+  // the die, so the head only chooses between its old value and a value
+  // prepared from the FIFO and the input register.
   always_ff @(posedge clk) begin
     if (rst) begin
       completion_valid <= 1'b0;
@@ -133,6 +135,8 @@ module ctd_cmpin (
     if (!rst) begin
       assert (!(fifo_push && !fifo_pop && fifo_count == 2'd2))
         else $error("ctd_cmpin: completion FIFO overflow");
+      assert (!input_valid || ({1'b0, completion_valid} + fifo_count) <= 2'd2)
+        else $error("ctd_cmpin: completion taken without room behind the head");
       assert (!(completion_pop && !completion_valid))
         else $error("ctd_cmpin: pop of an empty head");
       assert (completion_valid == (completion_bank != 8'd0))

@@ -2,11 +2,11 @@
 //
 // Batch slot i is kept in bank i[2:0] at row i[8:3]. Each bank has a
 // round-robin arbiter over the 16 completion heads whose slot falls in that
-// bank, and the grant pops the head into the bank's write register. In the
-// next cycle the write register is checked against the issued and done bits
-// and either written to the bank, which sets its done bit, or dropped and
-// counted as an error. The retirement side reads the done vector, reads the
-// banks and clears the bits of the slots that it has retired.
+// bank, and the grant takes the head into the bank's write register and pops
+// it one cycle later. In the next cycle the write register is checked against
+// the issued and done bits and either written to the bank, which sets its done
+// bit, or dropped and counted as an error. The retirement side reads the done
+// vector, reads the banks and clears the bits of the slots that it has retired.
 
 module ctd_score #(
   parameter int LANES = 4
@@ -48,6 +48,7 @@ module ctd_score #(
   logic [47:0]  masked_data [8];
   logic [47:0]  request_data [8];
   logic [47:0]  granted_data [8];
+  logic [15:0]  granted;
 
   logic [7:0]   write_valid;
   logic [5:0]   write_row [8];
@@ -66,13 +67,15 @@ module ctd_score #(
   logic [3:0]   error_count;
 
   // Bank arbiters
-  // The bank select of an empty head is zero, so it is the request as it is.
+  // The bank select of an empty head is zero, so it needs no valid bit. A
+  // granted head is still at the edge in the next cycle, when its pop arrives,
+  // so a port is masked while its pop is high to avoid taking it twice.
   // Both candidates of the round robin select their data before the choice
   // between them, which keeps the grant out of the data path.
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       for (int p = 0; p < 16; p++) begin
-        request[b][p] = completion_bank[p*8+b];
+        request[b][p] = completion_bank[p*8+b] && !completion_pop[p];
       end
       masked_request[b] = request[b] & priority_mask[b];
 
@@ -97,9 +100,20 @@ module ctd_score #(
       granted_data[b] = masked_any[b] ? masked_data[b] : request_data[b];
     end
 
-    completion_pop = 16'd0;
+    granted = 16'd0;
     for (int b = 0; b < 8; b++) begin
-      completion_pop = completion_pop | grant[b];
+      granted = granted | grant[b];
+    end
+  end
+
+  // Pops
+  // The grant is registered at the centre to keep the edge heads out of the
+  // arbitration loop. A port's head can then be taken every other cycle at most.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      completion_pop <= 16'd0;
+    end else begin
+      completion_pop <= granted;
     end
   end
 
@@ -232,6 +246,8 @@ module ctd_score #(
       for (int p = 0; p < 16; p++) begin
         assert (completion_valid[p] == (completion_bank[p*8 +: 8] != 8'd0))
           else $error("ctd_score: completion head %0d with bank select %b", p, completion_bank[p*8 +: 8]);
+        assert (!(completion_pop[p] && granted[p]))
+          else $error("ctd_score: head of port %0d granted again before its pop", p);
       end
       for (int b = 0; b < 8; b++) begin
         assert (!(bank_read_enable[b] && write_ok[b] && bank_read_row[b*6 +: 6] == write_row[b]))
