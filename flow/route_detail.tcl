@@ -13,7 +13,6 @@ if {![grt::have_routes]} {
 }
 
 set route_args [list -output_drc $stage_dir/route_drc.rpt -output_maze $stage_dir/maze.log \
-    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
     -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {

@@ -14,9 +14,12 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair on global-route parasitics; the placer's moves are routed again incrementally.
+# Repair on global-route parasitics; the placer's moves are routed again incrementally. The
+# scan enable is released for the electrical repair, which otherwise skips its nets.
 set_placement_padding -global -left 1 -right 1
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
