@@ -1834,10 +1834,39 @@ module capim_td_tb;
     finish_run();
   endtask
 
+  // Stale results around one head: each head nibble set to every value, with
+  // bit 15 kept and flipped, and fixed distances behind the head and behind
+  // half the sequence space. Only those with a distance of 32,768 or more are sent.
+  function automatic int add_stale_results(bit [15:0] head);
+    int distances [$] = {1, 2, 3, 4, 5, 8, 16, 17, 48, 256, 4096};
+    bit [15:0] seq [$];
+    bit [15:0] probe;
+    for (int n = 0; n < 4; n++)
+      for (int value = 0; value < 32; value++) begin
+        probe = head;
+        probe[4*n +: 4] = 4'(value);
+        probe[15] ^= value[4];
+        seq.push_back(probe);
+      end
+    foreach (distances[i]) begin
+      seq.push_back(head - 16'(distances[i]));
+      seq.push_back(head + 16'h8000 + 16'(distances[i]));
+    end
+    seq.push_back(head - 16'd32767);
+    seq.push_back(head - 16'd32768);
+    add_stale_results = 0;
+    foreach (seq[i]) begin
+      if (seq[i] - head < 16'h8000) continue;
+      add_extra_result(int'(seq[i]), urange(0, 3) == 0 ? 0 : urange(1, 4096), urange(0, 32));
+      add_stale_results++;
+    end
+  endfunction
+
   task automatic run_window();
     bit [31:0] data;
     int base;
     int head;
+    int probes;
     configure_traffic();
     fabric_auto = 1'b0;
     fabric_offer = 100;
@@ -1890,6 +1919,38 @@ module capim_td_tb;
     add_extra_result(base - 300, 5, 0);
     add_extra_result(base + 20 - 32768, 1, 1);
     wait_idle(2000);
+
+    // (e) stale results at 16 heads over the whole sequence space
+    // Steps of 4369 culled groups take the head past 32,768 and round the wrap.
+    // A stale header that waits is being held as ahead of the window and
+    // blocks the link, so the run stops there.
+    cycle_budget = cycle + 200000;
+    for (int stop = 0; stop < 16; stop++) begin
+      head = group_tasks.size();
+      probes = add_stale_results(16'(head));
+      while (!model_idle()) begin
+        @(negedge clk);
+        if (header_wait > 64) begin
+          fail($sformatf("window: stale result %0d held for %0d cycles at head %0d",
+                         fabric_beats[0][127:112], header_wait, head % 65536));
+          return;
+        end
+      end
+      wait_cycles(16);
+      apb_expect(ADDR_RESULT_ERRORS, 32'(expected_result_errors),
+                 $sformatf("RESULT_ERRORS after %0d stale results at head %0d", probes, head % 65536));
+      if (stop == 15) break;
+
+      // next step, with its first 256 results in reverse order and a duplicate
+      new_draw(4369);
+      for (int i = 0; i < 4369; i++) add_group(0, i % 7 == 0 ? urange(1, 32) : 0);
+      fabric_manual.push_back(head + 255);
+      add_extra_result(head + 255, 0, urange(0, 32));
+      for (int i = 254; i >= 0; i--) fabric_manual.push_back(head + i);
+      for (int i = 256; i < 4369; i++) fabric_manual.push_back(head + i);
+      wait_idle(20000);
+      apb_expect(ADDR_RESULTS, 32'(expected_results), $sformatf("RESULTS after the step to head %0d", group_tasks.size() % 65536));
+    end
     finish_run();
     apb_write(ADDR_STATUS, 32'h0);
     apb_expect(ADDR_STATUS, 32'h6, "STATUS after writing zero");
