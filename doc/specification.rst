@@ -473,15 +473,66 @@ flip-flops and 30,000 other cells. The built design has 25% more flip-flops, mos
 of them in the 16 port queues (about 6,900) and the allocator (about 4,100), and
 every ASAP7 flip-flop has only an inverted output, which costs about 13,900
 inverters. Nothing in the design is padded, and no function can be cut. The
-planned size of the base is therefore corrected to about 110,000 placed
-instances, taps and repair buffers included, and the final drop's to about
-118,000. The specification's synthesized-cell ceiling of 96,000, with its 1.5
-margin for the size check, still holds the 98,610 logic cells.
+planned size of the base was therefore corrected to about 110,000 placed
+instances before routing. The first full pass ended global routing with 139,672
+standard cells and 8,393 taps (run record: first full pass). The growth over
+synthesis is 8,724 hold delay cells (6,338 of them on scan paths), 3,930 clock
+tree buffers, 632 clock-gate copies and electrical and timing repair. The base
+is now planned at about 148,000 placed instances and the final drop at about
+155,000. Stitching the chains after the tree, by leaf buffer, should remove most
+of the scan-path delay cells. The specification's synthesized-cell ceiling of
+96,000, with its 1.5 margin for the size check, still holds the 98,610 logic
+cells.
 
 Until the outline is fixed at RTL freeze, the trial floorplan uses a core of
 175.716 by 246.24 um (43,268 um2, 1.40 to 1). The scan netlist, taps and macros
 fill about 52% of it, and 56% after placement repair (run record: trial
 placement).
+
+Outline
+-------
+
+The outline of both revisions is derived from the base's first routed database
+(run record: first full pass of the base). Its standard cells, with every
+synthesis, repair, clock-tree and hold buffer and the clock-gate copies, cover
+20,697.1 um2 and its taps 244.7 um2. Fill and decap are left out, as they take
+whatever room is left. The final drop's occupancy-weighted choice adds about 8%
+to the allocator's logic. Synthesized on its own, the allocator has 4,430.5 um2
+of the block's 18,239.0 um2 (24.3%), so the final drop adds 0.08 x 24.3% of the
+routed cell area, 402.2 um2. The 16 macros cover 5,805.2 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - routed cells, taps included
+     - 20,941.8
+   * - final drop's extra allocator logic
+     - 402.2
+   * - macros
+     - 5,805.2
+   * - total
+     - 27,149.2
+   * - core at 56% utilization
+     - 48,480.7
+
+The core is a 1.4:1 rectangle with the west and east edges long, rounded up to
+whole sites (0.054 um) and rows (0.27 um): 186.138 um wide (3,447 sites) and
+260.55 um high (965 rows), 48,498.3 um2. With the 2.16 um margin on each side
+the die is 190.458 by 264.87 um, 50,446.6 um2. ``scripts/outline.py`` computes
+these figures from the utilization report of the routed database and the two
+unit syntheses (``flow/module_area.tcl``). The base moves to this outline with
+the next full pass, so that both revisions are closed on the same floorplan.
+
+RTL freeze
+----------
+
+The base RTL is frozen at commit 5d7e691, the registered completion pop that
+the first routed pass called for. From there on an RTL change needs a reason
+from a report, a review finding or a failing test, given in its commit. The
+first full pass was routed from the RTL of commit 35f83a0, one change before
+the freeze.
 
 Verification
 ------------
