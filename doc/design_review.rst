@@ -79,7 +79,9 @@ findings are added in the same form, below the first nine.
      - serious
      - The outline is fixed at RTL freeze from the base's routed area plus the final
        drop's logic, over 0.56. Utilization is measured on the routed database.
-     - First routed pass of the base (not run yet).
+     - First full pass of the base: 61.8% on the trial core after global
+       routing (cells, taps and macros); the outline derived from it in the
+       specification.
    * - R8
      - About 55 mW in 0.03 mm2. With one feed point per bump at 50 um per rail the
        thin M9 drops about 2.7%, over the 2% limit.

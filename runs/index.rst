@@ -62,3 +62,21 @@ stage says otherwise. Overflow and DRC are given once routing has run.
      - 0
      - not run
      - 24,111 um2, 56%
+   * - first full pass, clock tree (record: first full pass)
+     - 35f83a0
+     - gate copies, tree, bank clocks, repair on propagated clocks
+     - -1.0 (-242.8 before repair)
+     - -1.7
+     - +3.7
+     - not run
+     - not run
+     - 62%
+   * - first full pass, global route (record: first full pass)
+     - 35f83a0
+     - global route and repair on its parasitics
+     - +0.1 (-136.2 before repair)
+     - 0.0
+     - +3.4
+     - 0
+     - not run
+     - 20,942 um2 of cells and taps, 61.8%

@@ -8,43 +8,44 @@ compute clusters. Completions come back out of order and leave for the raster
 front end in batch order. The block is `capim_td`, one flat level in ASAP7 at
 937.5 MHz with 16 SRAM macros, built with our own Yosys and OpenROAD scripts.
 
-![trial placement](runs/trial-placement.png)
+![first full pass, after global routing](runs/first-full-pass.png)
 
 The design is not signed off. This revision is the base (round-robin cluster
-choice) at the trial-netlist stage: placed, not yet routed.
+choice). Its first full pass, from the RTL of commit 35f83a0, has been through
+the clock tree and global routing with timing met at the flow's estimates, and
+is in detailed routing: the first iteration left 67,995 router violations, and
+each repair iteration takes about 50 minutes at this size. The full sign-off run,
+the GDS and the checks on the final netlist follow it. The RTL freeze is
+proposed at commit 5d7e691, with the outline for both revisions derived in the
+specification (Outline).
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| throughput, mixed-count workload | at least 875 per lane per kcycle | 932 (2,796 at `LANES` 3) | bench `workload`, commit 35f83a0 |
-| latency, result to first batch | at most 12 cycles | 12 | bench `latency`, commit 35f83a0 |
-| bench runs | 12 runs, under 40 s | 12 pass | `signoff run --only bench`, commit 35f83a0 |
-| mutants | 26 of 30, 14 of 20 in control | passed both | `signoff run --only mutants`, commit 35f83a0 |
-| placed setup WNS at SS | at least -53 ps | -1.6 ps (TNS -6.8 ps); -177.4 ps with global-route parasitics | trial placement 4, commit 35f83a0 |
-| cluster-choice slack at SS | at least 150 ps | 214.2 ps | trial placement 4, commit 35f83a0 |
-| hold at FF, before hold repair | met after the tree | -11.5 ps | trial placement 4, commit 35f83a0 |
-| synthesized cells | at most 144,000 logic cells | 98,610 (110,122 with buffers) | synthesis, commit 0c27ee0 |
-| utilization (base, placed) | about 52% | 56% | trial placement 4, commit 35f83a0 |
-| global-route overflow | none | none | trial placement 4 |
+| throughput, mixed-count workload | at least 875 per lane per kcycle | 930.7 (2,792 at `LANES` 3) | bench `workload`, commit 6e0a6d7 |
+| latency, result to first batch | at most 12 cycles | 12 | bench `latency`, commit 6e0a6d7 |
+| bench runs | 12 runs, under 40 s | 12 pass, 5.4 s | `signoff run --only bench`, commit 6e0a6d7 |
+| coverage | 90% of lines and of branches | 99.86% and 99.80% | `signoff run --only coverage`, commit 6e0a6d7 |
+| mutants | 26 of 30, 14 of 20 in control | 26 and 19 | `signoff run --only mutants`, commit 6e0a6d7 |
+| synthesized cells | at most 144,000 logic cells | 98,610 (110,122 with buffers) | synthesis, commit 35f83a0 |
+| utilization, routed | about 56% at the outline | 61.8% on the trial core, after global routing | first full pass, `make utilization` |
+| SLVT share | at most 28% of instances | 0% (100% LVT) on the placed netlist; the final netlist not yet checked | first full pass, `make vt-mix` |
+| port registers from the mean clock arrival | within 53.3 ps at every corner | 36.3 ps (SS), 33.5 ps (FF) after the tree | first full pass, `make clock-skew` |
+| hold cells after repair | as few as the banks' clocking allows | 8,724 (85 at bank inputs) | first full pass, global route |
+| scan shift through all 16 chains | every chain flushes | all 16 pass on the placed netlist; the final netlist not yet checked | first full pass, `make scan-flush` |
+| no control output unknown after reset | none | pass on the placed netlist; the final netlist not yet checked | first full pass, `make xcheck` |
+| sign-off | SIGNOFF PASS | not yet run on the routed database (see below) | first full pass |
 | protocol models | no error | both pass | `make model` |
 
-All timing figures are estimates from placement parasitics with ideal clocks and
-macro models that have only a typical view.
-
-Open: the clock tree, hold repair, routing, GDS and the full sign-off run;
-coverage; the outline (fixed at RTL freeze); the scan shift simulation; IR drop.
-Four mutants in all modules and two in control logic survive the bench (listed in
-the mutant run record), and the throughput of four lanes is held under its
-requirement by the 512 scoreboard slots, which is why `LANES` is 3 (see the
-specification, Choice of LANES). The run table
-in runs/ lists every run with its figures.
+The full pass was routed from the RTL of commit 35f83a0, one change before the
+freeze. Its figures and the list of misses are in runs/ (first full pass).
 
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off), Yosys with
-`read_slang`, OpenROAD, Verilator, Icarus Verilog and the ASAP7 platform of
-OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` installs rumur from Debian.
+`read_slang`, OpenROAD, KLayout, Verilator, Icarus Verilog and the ASAP7 platform
+of OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` installs rumur from Debian.
 
 ## Use
 
@@ -53,16 +54,25 @@ OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` installs rumur from Debian.
 | `make bench` | the 12 bench runs on the RTL, through `signoff` |
 | `make model` | the two Murphi models and the throughput model |
 | `make place` | synthesis, floorplan, grid, taps, scan, placement and the timing report |
+| `make route` | clock-gate copies, the tree and bank clocks, hold repair in both modes, global and detailed routing, fill and GDS |
+| `make bumps` | checks that the committed bump feed points match the power grid |
+| `make checks` | the project's own checks on the final database: scan flush, four-state reset check, Vt mix, utilization, clock skew (each has a `-test` target that feeds it a bad input) |
+| `make signoff` | the flow from a clean checkout to GDS, `signoff run` in full and the own checks; takes hours and is not part of CI |
 | `make ci` | what CI runs (`.ci/run` calls it) |
 
-CI runs `.ci/run`, which calls `make ci`: `signoff run --only lock,design,bench,mutants`,
-the flow through global placement with its constraint, macro and supply checks
-and the floorplan check, and `signoff run --early` on the placed database. It
-closes with a line `N passed, N failed`.
+CI runs `.ci/run`, which calls `make ci`: `signoff run --only
+lock,design,bench,coverage,mutants`, the flow through global placement with its
+constraint, macro and supply checks and the floorplan check, and `signoff run
+--early` on the placed database. It closes with a line `N passed, N failed`.
+
+Flow stages follow the content of their inputs, not their dates, so a changed
+comment in a stage script reruns that stage and the ones after it. Detailed
+routing takes `ROUTE_ITERATIONS` (default 64) repair iterations at most.
 
 ## Documents
 
-doc/ holds the Capim-TD specification (with the floorplan and clocking), the
-Capim-TD interface (ports, formats, registers and resets), Capim-TD units and
-internal interfaces, and the Capim-TD design review table. runs/ holds the run
-table and the run records.
+doc/ holds the Capim-TD specification (with the floorplan, clocking, outline and
+RTL freeze), the Capim-TD interface (ports, formats, registers and resets),
+Capim-TD units and internal interfaces, and the Capim-TD design review table.
+runs/ holds the run table and the run records. checks/ describes the project's
+own checks.
