@@ -146,26 +146,126 @@ Detailed routing
 ----------------
 
 Global routing ended with no overflow and timing met at its estimates (setup
-+0.1 ps, hold +3.4 ps), so detailed routing started on it. Its first iteration
-took 35 to 39 minutes on 12 threads, used up to 47 GB and left 67,995 violations.
-The second iteration ran at about 50 minutes, with the machine swapping. The
-first attempt was killed by the kernel (out of memory, 44 GB resident) at 70% of
-its first iteration while a mutant run ran beside it. A later attempt allowed 64
-iterations and was stopped 20% into its second, because it could not end in
-time. The attempt now running allows two iterations (``ROUTE_ITERATIONS=1``; the
-router counts from zero), so its database will keep violations.
++0.1 ps, hold +3.4 ps), so detailed routing started on it. Each iteration took
+most of an hour on 12 threads, with up to 47.8 GB in use and the machine
+swapping. The first attempt was killed by the kernel (out of memory, 44 GB
+resident) at 70% of its first iteration while a mutant run ran beside it. A
+second attempt allowed 64 iterations and was stopped early in its second
+iteration, because it could not end in the session. The database kept here is
+from a third attempt that allowed two iterations (``ROUTE_ITERATIONS=1``; the
+router counts from zero), 98 minutes in all. It holds router violations:
 
-The violation count after the first iteration is high for a route with no
-global overflow. Not yet read, because the router writes its report only at
-the end: which rules and layers, and whether the 8,724 HB delay cells, whose
-sizes the platform bars by default, are where the pins cannot be reached.
+.. list-table::
+   :header-rows: 1
 
-Not run yet
------------
+   * - after iteration
+     - violations
+   * - 0
+     - 67,995
+   * - 1
+     - 13,433
 
-- ``signoff run`` in full, on the routed database and its GDS.
-- The own checks on the final netlist and database (scan flush, four-state reset
-  check, Vt mix, utilization, clock skew). They were run on the placed netlist
-  (checks/README) and the clock skew on the database after the tree (above).
-- IR drop with the bump array, power, DRC and LVS, which come with the sign-off
-  run.
+The second iteration's violations by rule and layer, from the router's log::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+    CutSpcTbl            0      0      0      0    268      0    164      0     14      0     10
+    EOL                  0    998      0    302      0    169      0     15      0      0      0
+    Metal Spacing       40    304      0   2259      0    194      0     68      0      1      0
+    Recheck             22    476      0    375      0     59      0      2      0      0      0
+    Short                0    654     24    619      1    193      0     11      0      1      0
+    eolKeepOut           0   4377      0    936      0    814      0     63      0      0      0
+
+The count fell by a factor of five in one iteration, so the route converges, but
+at this size and speed it needs more iterations than one session holds. Wire
+length is 1.45 m (M3 507 mm, M4 281 mm, M5 258 mm). Fill (531,204 cells) and
+the GDS (250 MB, with the banks as abstracts) followed.
+
+Sign-off run
+------------
+
+``signoff run signoff/capim_td.toml -j 13 --record`` ran from a checkout of
+commit 1c5a595 (RTL of 35f83a0, the configuration with the bump array), on the
+routed database and its GDS. It started at 02:58 and had not ended when this
+record was written, 32 minutes later: routing, rtl, clocks, sdc, constrained,
+exceptions, levels, goals, faults and record were still running. The checks that
+had ended::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 27 s
+    PASS  bench        16 of 16 items passed, 37 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 73 s
+    PASS  coverage     3 of 3 items passed, 132 s
+    PASS  placement    4 of 4 items passed, 146 s
+    PASS  equiv        6 of 6 items passed, 199 s
+    PASS  crossings    6 of 6 items passed, 213 s
+    PASS  grid         7 of 7 items passed, 234 s
+    PASS  mutants      2 of 2 items passed, 314 s
+    PASS  gatesim      24 of 24 items passed, 472 s
+    FAIL  drc          3 of 10 items passed, 748 s
+    FAIL  lvs          6 of 7 items passed, 761 s
+    PASS  power        4 of 4 items passed, 1182 s
+    PASS  macros       15 of 15 items passed, 1192 s
+    PASS  parasitics   3 of 3 items passed, 1334 s
+    FAIL  electrical   1 of 13 items passed, 1334 s
+    FAIL  slack        31 of 36 items passed, 1338 s
+    PASS  corners      11 of 11 items passed, 1338 s
+    FAIL  ir           0 of 2 items passed, 1414 s
+
+Other figures from the same run: the setup miss at SS is -47.5 ps over 62 of
+47,611 endpoints (worst ``u_score.priority_mask`` to ``u_score.write_fields``),
+and hold misses -6.6 ps at FF over 9 endpoints (worst ``u_ring.write_valid`` to a
+ring bank's ``wen_in``) and -0.5 ps at TT at one scan input. Slew is over 320 ps
+at 2,905 pins at SS. The static drop is 3.29% on VDD and 2.94% on VSS, both at
+scoreboard bank 7, with the 702 feed points of each rail.
+
+Every failing item stands in signoff/pending with its figure. The checks of the
+function and logic groups pass on the routed netlist: gate simulation of all 12
+runs from random and all-ones starts, equivalence with the synthesized netlist
+in the functional mode, crossings, structure, coverage and mutants.
+
+Own checks on the final database
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - bad-input test
+   * - ``make scan-flush``
+     - pass: 15 chains of 1,519 or 1,520 flops in ``core_clk`` and one of 68 in
+       ``apb_clk``, each length by marker equal to the netlist trace (171 s,
+       Verilator)
+     - fails chain 7 alone when one flop is bypassed (221 s)
+   * - ``make xcheck``
+     - pass: 37 one-bit outputs free of X over 485 cycles after reset, ``ID``
+       reads 0x43540001 (Icarus, 76 s)
+     - readies and valids at X with a cut reset register (156 s)
+   * - ``make vt-mix``
+     - pass: 139,672 cells, all LVT, SLVT 0% (limit 28%)
+     - fails a netlist at 30% SLVT
+   * - ``make utilization``
+     - 61.8%: cells 20,697.1 um2, taps 244.7 um2, macros 5,805.2 um2 over a
+       43,268.3 um2 core; fill (531,204 cells, 14,915.3 um2) left out
+     - fails a missing database and a 10 to 20% band
+   * - ``make clock-skew``
+     - pass at SS and FF (figures as after the tree above; estimated parasitics)
+     - fails a missing database and a 1 ps limit
+
+Not checked: the clock-skew script estimates wire parasitics from placement and
+does not read the extracted ones, so its figures on the routed database equal
+those after the tree.
+
+Next pass
+---------
+
+The base moves to the outline of the specification with the frozen RTL. Its
+misses point to four changes: stitch the scan chains after the tree by leaf
+buffer, to remove most of the 6,338 scan delay cells and the pin congestion
+they bring; widen the M6-M7 via pitch of the grid; analyse the IR drop at the
+scoreboard banks before the grid changes; and give detailed routing the hours
+it needs, followed by a repair stage on extracted parasitics.

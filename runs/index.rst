@@ -80,3 +80,12 @@ stage says otherwise. Overflow and DRC are given once routing has run.
      - 0
      - not run
      - 20,942 um2 of cells and taps, 61.8%
+   * - first full pass, detailed route and sign-off (record: first full pass)
+     - 35f83a0
+     - two route iterations, fill, GDS, ``signoff run`` with extracted parasitics
+     - -47.5
+     - -716
+     - -6.6
+     - 0
+     - 13,433 router violations
+     - 20,942 um2 of cells and taps, 61.8%

@@ -11,12 +11,13 @@ front end in batch order. The block is `capim_td`, one flat level in ASAP7 at
 ![first full pass, after global routing](runs/first-full-pass.png)
 
 The design is not signed off. This revision is the base (round-robin cluster
-choice). Its first full pass, from the RTL of commit 35f83a0, has been through
-the clock tree and global routing with timing met at the flow's estimates, and
-is in detailed routing: the first iteration left 67,995 router violations, and
-each repair iteration takes about 50 minutes at this size. The full sign-off run,
-the GDS and the checks on the final netlist follow it. The RTL freeze is
-proposed at commit 5d7e691, with the outline for both revisions derived in the
+choice). Its first full pass, from the RTL of commit 35f83a0, has a routed
+database and GDS, but the route was stopped after two of its repair iterations
+(each takes about 50 minutes at this size) with 13,433 router violations left.
+`signoff run` in full ran on it; its misses (DRC, LVS shorts, slew, setup -47.5
+ps at SS, hold -6.6 ps at FF, IR drop 3.29%) stand in signoff/pending with their
+figures, and the project's own checks pass on the final netlist. The RTL freeze
+is proposed at commit 5d7e691, with the outline for both revisions derived in the
 specification (Outline).
 
 ## Targets and results
@@ -29,13 +30,15 @@ specification (Outline).
 | coverage | 90% of lines and of branches | 99.86% and 99.80% | `signoff run --only coverage`, commit 6e0a6d7 |
 | mutants | 26 of 30, 14 of 20 in control | 26 and 19 | `signoff run --only mutants`, commit 6e0a6d7 |
 | synthesized cells | at most 144,000 logic cells | 98,610 (110,122 with buffers) | synthesis, commit 35f83a0 |
-| utilization, routed | about 56% at the outline | 61.8% on the trial core, after global routing | first full pass, `make utilization` |
-| SLVT share | at most 28% of instances | 0% (100% LVT) on the placed netlist; the final netlist not yet checked | first full pass, `make vt-mix` |
+| utilization, routed | about 56% at the outline | 61.8% on the trial core | first full pass, routed database, `make utilization` |
+| SLVT share | at most 28% of instances | 0% (139,672 cells, all LVT) | first full pass, final netlist, `make vt-mix` |
 | port registers from the mean clock arrival | within 53.3 ps at every corner | 36.3 ps (SS), 33.5 ps (FF) after the tree | first full pass, `make clock-skew` |
 | hold cells after repair | as few as the banks' clocking allows | 8,724 (85 at bank inputs) | first full pass, global route |
-| scan shift through all 16 chains | every chain flushes | all 16 pass on the placed netlist; the final netlist not yet checked | first full pass, `make scan-flush` |
-| no control output unknown after reset | none | pass on the placed netlist; the final netlist not yet checked | first full pass, `make xcheck` |
-| sign-off | SIGNOFF PASS | not yet run on the routed database (see below) | first full pass |
+| scan shift through all 16 chains | every chain flushes | all 16 pass (15 of 1,519 or 1,520 flops, one of 68) | first full pass, final netlist, `make scan-flush` |
+| no control output unknown after reset | none | none: 37 one-bit outputs free of X over 485 cycles | first full pass, final netlist, `make xcheck` |
+| sign-off | SIGNOFF PASS | not signed off: drc, lvs, electrical, slack and ir fail (pending rows) | first full pass, `signoff run` |
+| setup at SS, hold at FF, extracted | no miss | -47.5 ps (62 endpoints), -6.6 ps (9 endpoints) | first full pass, `signoff run` |
+| static IR drop | at most 2% per rail | 3.29% VDD, 2.94% VSS | first full pass, `signoff run` |
 | protocol models | no error | both pass | `make model` |
 
 The full pass was routed from the RTL of commit 35f83a0, one change before the
