@@ -185,10 +185,10 @@ Sign-off run
 
 ``signoff run signoff/capim_td.toml -j 13 --record`` ran from a checkout of
 commit 1c5a595 (RTL of 35f83a0, the configuration with the bump array), on the
-routed database and its GDS. It started at 02:58 and had not ended when this
-record was written, 32 minutes later: routing, rtl, clocks, sdc, constrained,
-exceptions, levels, goals, faults and record were still running. The checks that
-had ended::
+routed database and its GDS. It started at 02:58 and had not ended 67 minutes
+later, when this record was written: constrained, exceptions, routing, levels,
+goals, faults and record were still running, so their results are not known
+here. The checks that had ended::
 
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
@@ -214,6 +214,11 @@ had ended::
     FAIL  slack        31 of 36 items passed, 1338 s
     PASS  corners      11 of 11 items passed, 1338 s
     FAIL  ir           0 of 2 items passed, 1414 s
+    FAIL  rtl          4 of 6 items passed, 3471 s
+    PASS  exceptions   3 of 3 items passed, 3838 s
+    PASS  constrained  19 of 19 items passed, 3838 s
+    FAIL  clocks       14 of 16 items passed, 3839 s
+    PASS  sdc          23 of 23 items passed, 3841 s
 
 Other figures from the same run: the setup miss at SS is -47.5 ps over 62 of
 47,611 endpoints (worst ``u_score.priority_mask`` to ``u_score.write_fields``),
@@ -222,10 +227,15 @@ ring bank's ``wen_in``) and -0.5 ps at TT at one scan input. Slew is over 320 ps
 at 2,905 pins at SS. The static drop is 3.29% on VDD and 2.94% on VSS, both at
 scoreboard bank 7, with the 702 feed points of each rail.
 
-Every failing item stands in signoff/pending with its figure. The checks of the
-function and logic groups pass on the routed netlist: gate simulation of all 12
-runs from random and all-ones starts, equivalence with the synthesized netlist
-in the functional mode, crossings, structure, coverage and mutants.
+Every failing item stands in signoff/pending with its figure. Gate simulation of
+all 12 runs from random and all-ones starts, equivalence of the final netlist
+with the synthesized one in the functional mode, crossings, structure, coverage
+and mutants pass. The rtl check, which compares the final netlist with the RTL
+register by register, failed: 1,067 flops of the final netlist carry no RTL name
+(such as ``_206911_``), 9,408 RTL registers found no partner and 4,329 were
+reported as differing. That the bench passes on the same netlist suggests a
+matching fault rather than a logic one, but the cause was not analysed. The
+clock-pin slew at TT is 66.6 ps at the worst of 14 pins, over the 60 ps limit.
 
 Own checks on the final database
 --------------------------------

@@ -36,7 +36,7 @@ specification (Outline).
 | hold cells after repair | as few as the banks' clocking allows | 8,724 (85 at bank inputs) | first full pass, global route |
 | scan shift through all 16 chains | every chain flushes | all 16 pass (15 of 1,519 or 1,520 flops, one of 68) | first full pass, final netlist, `make scan-flush` |
 | no control output unknown after reset | none | none: 37 one-bit outputs free of X over 485 cycles | first full pass, final netlist, `make xcheck` |
-| sign-off | SIGNOFF PASS | not signed off: drc, lvs, electrical, slack and ir fail (pending rows) | first full pass, `signoff run` |
+| sign-off | SIGNOFF PASS | not signed off: drc, lvs, electrical, slack, ir, rtl and clocks fail (pending rows); seven checks had not ended when recorded | first full pass, `signoff run` |
 | setup at SS, hold at FF, extracted | no miss | -47.5 ps (62 endpoints), -6.6 ps (9 endpoints) | first full pass, `signoff run` |
 | static IR drop | at most 2% per rail | 3.29% VDD, 2.94% VSS | first full pass, `signoff run` |
 | protocol models | no error | both pass | `make model` |
