@@ -88,7 +88,12 @@ findings are added in the same form, below the first nine.
      - serious
      - Each bump fed over its pad footprint, each rail's bumps at most 40 um apart,
        payload banks apart.
-     - Sign-off power and IR on the first routed pass (not run yet).
+     - Sign-off IR on the first full pass, with the bump array fed over its pads:
+       3.29% on VDD and 2.94% on VSS, both at scoreboard bank 7, so the finding
+       was not yet closed. One thin M5 strap per rail crossed each scoreboard
+       bank. The bank grid now has M5 straps of its own at 1.08 um and M8 runs at
+       10 um, which the project's own analysis of the same database puts at
+       1.61% and 1.67%; the sign-off figure of the next full pass decides.
    * - R9
      - The edge payload sender served only ports whose queue head needed a payload.
        With 16-batch groups and 32-byte payloads each edge needs two three-cycle

@@ -135,6 +135,15 @@ issued and not done, and read only once it is done. Assertions in the RTL hold
 both rules, so the macros' behaviour in that case never matters. Our own models
 of the regfiles return the old row.
 
+The smaller arrays of the RTL, such as the intake's draw entries and the
+completion FIFOs, are flip-flops. Synthesis maps them to registers word by word
+before generic synthesis, so that every flop keeps the RTL name of its word and
+bit, which sign-off's register matching against the RTL needs. Left to the
+generic flow, memory sharing widened 17 of them (``u_intake.draw_entry[1][5]``
+then held word 4, bit 5) and the read-address registers were copied under
+generated names, and 13,737 registers of the first full pass could not be shown
+equal to the RTL. The word-by-word mapping costs about 1.4% of cell area.
+
 Ring word
     ``[36:14]`` task count, ``[13:6]`` payload slot, ``[5:0]`` payload bytes;
     ``[63:37]`` zero.
@@ -385,8 +394,13 @@ Synthesis gives each register enable one clock gate, with up to 279 registers
 spread across the block. The tree builder puts such a gate high in the tree, and
 its enable then loses most of a cycle to the subtree below the gate (setup at
 the gates was -243 ps after the first tree). Before the tree is built, each gate
-is therefore copied until no copy drives more than 24 registers, and each copy
-is placed among its own registers. The 299 gates of the base become 931.
+is therefore copied until no copy drives more than 24 registers and each copy's
+registers lie within 80 um (half-perimeter), and each copy is placed among its
+own registers. The span limit came later: the tree builder clusters no net under
+200 sinks, so a gate whose 22 registers lay in two clumps 80 um apart got two
+leaf buffers with wires across the whole group, and 14 register clock pins
+routed at up to 66.6 ps of slew against the 60 ps limit (run record: first full
+pass).
 
 The macros' clock pins are taken off the clock net before the tree is built, or
 the builder gives them a tree of their own that arrives far ahead of the
@@ -406,9 +420,14 @@ request in flight, and have that drop seen in ``core_clk`` before the core leave
 reset.
 
 Scan is full. The kit's scan flip-flop (``SDFH``) has only an inverted output, so
-chains invert. There are 16 chains, 15 in ``core_clk`` and one in ``apb_clk``,
-stitched by placement after global placement. No chain crosses a clock domain,
-and no chain ends on a synchronizer's first stage. Every clock gate is an ICG
+chains invert. There are 16 chains, 15 in ``core_clk`` and one in ``apb_clk``.
+They are stitched by placement after global placement, so that repair sees the
+shift paths, and stitched again once the tree is built. The second stitch takes
+all registers of one leaf clock net before moving to the next, so that a shift
+path meets the skew between two leaves only where it changes net. Chains
+stitched in placement order alone changed leaf at most steps, and hold repair
+put 6,338 delay cells on their paths. No chain crosses a clock domain, and no
+chain ends on a synchronizer's first stage. Every clock gate is an ICG
 cell whose test enable is driven by ``scan_en``, so every register is clocked in
 shift. The SRAMs are not on the chains. The ``shift`` mode holds ``scan_en`` high
 by case analysis and the ``func`` mode holds it low.
@@ -444,16 +463,22 @@ Power grid
 
 Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps with a macro
 grid that joins the banks' M4 pins, and a mesh on M8 and M9 joined to M6 through
-M7. The block is fed at M9 through a bump array. Each bump is fed over its pad
+M7. The macro grid has M5 straps of its own, 0.12 um wide with a pair every
+1.08 um, joined to the banks' M4 pins and to the M6 straps. With the core's
+5.4 um M5 pitch alone, one strap per rail crossed an 8.4 um scoreboard bank,
+and most of the first full pass's 3.29% drop built up in it and in its few vias
+(run record: first full pass). The block is fed at M9 through a bump array. Each bump is fed over its pad
 footprint on the M9 straps, never at one point, because M9 is thin, and each
 rail's bumps are at most 40 um apart.
 
-The M8 and M9 straps are 1.6 um wide with a VDD and VSS pair every 20 um. The
+The M8 and M9 straps are 1.6 um wide, with a VDD and VSS pair every 10 um on M8
+and every 20 um on M9. M8 carries no signals, and its denser mesh shortens the
+path from the bumps down to the scoreboard. The
 bumps have 12 um pads and sit on straps of their own rail, 40 um apart along
 each strap, and neighbouring straps of one rail are staggered by 20 um. A rail's
 nearest bumps are therefore 28 um apart diagonally and 40 um along a strap, and
 the closest bumps of the two rails are 20 um apart, which leaves 8 um between
-pads. On the base core this gives 54 bumps per rail on 9 straps. Sign-off feeds
+pads. On the core of both revisions this gives 65 bumps per rail on 10 straps. Sign-off feeds
 each bump at 13 points, one per micron along its strap over the pad's 12 um.
 The points are generated from the power grid by the flow's ``bumps`` step and
 committed with the sign-off configuration. The static drop is at most 2% per rail with

@@ -27,6 +27,7 @@ CTS        := $(FLOW_BUILD)/cts/cts.odb
 SCAN_HOLD  := $(FLOW_BUILD)/scan_hold/scan_hold.odb
 GRT        := $(FLOW_BUILD)/grt/route_global.odb
 DRT        := $(FLOW_BUILD)/drt/route_detail.odb
+ECO        := $(FLOW_BUILD)/eco/eco.odb
 FINAL      := $(FLOW_BUILD)/final/capim_td.odb
 GDS        := $(FLOW_BUILD)/final/capim_td.gds
 TIMES      := $(FLOW_BUILD)/stage_times.txt
@@ -52,7 +53,7 @@ define run_stage
 	tail -n 3 $(FLOW_BUILD)/$(1)/$(1).log; exit $$status
 endef
 
-.PHONY: bumps gates tree cts scan_hold grt drt final gds route congestion repair groute synth floorplan pdn taps scan global resize detail place report picture ci-place check-floorplan check-floorplan-test
+.PHONY: bumps gates tree cts scan_hold grt drt eco final gds route congestion repair groute synth floorplan pdn taps scan global resize detail place report picture ci-place check-floorplan check-floorplan-test
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
@@ -85,7 +86,7 @@ $(TAPS): $(PDN) $(call content,$(FLOW_DIR)/taps.tcl)
 $(SCAN): $(TAPS) $(call content,$(FLOW_DIR)/scan.tcl)
 	$(call run_stage,scan,$(TAPS),scan.tcl)
 
-$(GLOBAL): $(SCAN) $(call content,$(FLOW_DIR)/place_global.tcl $(FLOW_DIR)/stitch.tcl)
+$(GLOBAL): $(SCAN) $(call content,$(FLOW_DIR)/place_global.tcl $(FLOW_DIR)/stitch.tcl $(FLOW_DIR)/chains.tcl)
 	$(call run_stage,global,$(SCAN),place_global.tcl)
 
 $(RESIZE): $(GLOBAL) $(call content,$(FLOW_DIR)/resize.tcl)
@@ -103,6 +104,7 @@ cts: $(CTS)
 scan_hold: $(SCAN_HOLD)
 grt: $(GRT)
 drt: $(DRT)
+eco: $(ECO)
 final: $(FINAL)
 gds: $(GDS)
 route: $(GDS)
@@ -110,7 +112,7 @@ route: $(GDS)
 $(GATES): $(REPAIR) $(call content,$(ROUTE_TCL) $(FLOW_DIR)/gates.tcl)
 	$(call run_stage,gates,$(REPAIR),gates.tcl)
 
-$(TREE): $(GATES) $(call content,$(ROUTE_TCL) $(FLOW_DIR)/tree.tcl)
+$(TREE): $(GATES) $(call content,$(ROUTE_TCL) $(FLOW_DIR)/tree.tcl $(FLOW_DIR)/restitch.tcl $(FLOW_DIR)/chains.tcl)
 	$(call run_stage,tree,$(GATES),tree.tcl)
 
 $(CTS): $(TREE) $(call content,$(ROUTE_TCL) $(FLOW_DIR)/cts.tcl)
@@ -125,8 +127,11 @@ $(GRT): $(SCAN_HOLD) $(call content,$(ROUTE_TCL) $(FLOW_DIR)/route_global.tcl)
 $(DRT): $(GRT) $(call content,$(ROUTE_TCL) $(FLOW_DIR)/route_detail.tcl)
 	$(call run_stage,drt,$(GRT),route_detail.tcl)
 
-$(FINAL): $(DRT) $(call content,$(ROUTE_TCL) $(FLOW_DIR)/finish.tcl)
-	$(call run_stage,final,$(DRT),finish.tcl)
+$(ECO): $(DRT) $(call content,$(ROUTE_TCL) $(FLOW_DIR)/route_eco.tcl)
+	$(call run_stage,eco,$(DRT),route_eco.tcl)
+
+$(FINAL): $(ECO) $(call content,$(ROUTE_TCL) $(FLOW_DIR)/finish.tcl)
+	$(call run_stage,final,$(ECO),finish.tcl)
 
 # Bump feed points for sign-off's IR check, from the power grid; the committed copy must match.
 BUMPS := signoff/capim_td.bumps.toml

@@ -6,13 +6,15 @@ open_stage $::env(INPUT)
 # Synthesis gives each enable one gate, with up to 280 registers spread over the block. The tree
 # builder then puts the gate high in the tree, and its enable loses most of a cycle to the
 # subtree below it. Each gate is therefore copied until every copy drives at most gate_fanout
-# registers that lie together, and each copy is placed among its own registers.
+# registers within gate_span (half-perimeter), and each copy is placed among its own registers.
+# The tree builder clusters no net under 200 sinks, so a spread group gets two leaf buffers
+# whose wires cross it. Groups of 157 um gave 67 ps at the clock pins, against a limit of 60.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
 # Splits a set of clock pins in half along its longer side until each part is small enough
-proc split_sinks {sinks limit} {
-    if {[llength $sinks] <= $limit} { return [list $sinks] }
+proc split_sinks {sinks limit span} {
+    if {[llength $sinks] <= 1} { return [list $sinks] }
     set keyed {}
     foreach iterm $sinks {
         lassign [[$iterm getInst] getLocation] x y
@@ -22,11 +24,12 @@ proc split_sinks {sinks limit} {
     set ys [lmap entry $keyed { lindex $entry 1 }]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= $limit && $width + $height <= $span} { return [list $sinks] }
     set axis [expr {$width >= $height ? 0 : 1}]
     set sorted [lmap entry [lsort -integer -index $axis [lsort -integer -index [expr {1 - $axis}] $keyed]] { lindex $entry 2 }]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-        [split_sinks [lrange $sorted $half end] $limit]]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+        [split_sinks [lrange $sorted $half end] $limit $span]]
 }
 
 proc centre_of {sinks} {
@@ -53,7 +56,7 @@ foreach gate $gates {
     foreach iterm [$output getITerms] {
         if {[$iterm getInst] ne $gate} { lappend sinks $iterm }
     }
-    set groups [split_sinks $sinks $gate_fanout]
+    set groups [split_sinks $sinks $gate_fanout [um $gate_span]]
     $gate setLocation {*}[centre_of [lindex $groups 0]]
     set index 0
     foreach group [lrange $groups 1 end] {
@@ -74,7 +77,7 @@ foreach gate $gates {
         incr copies
     }
 }
-puts "clock gates: [llength $gates], copies added: $copies, at most $gate_fanout registers each"
+puts "clock gates: [llength $gates], copies added: $copies, at most $gate_fanout registers within $gate_span um each"
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement

@@ -30,7 +30,9 @@ set channels {}
 lassign [bank_size [lindex $payload 0]] width height
 set west_x $strip_depth
 set east_x [expr {$core_width - $strip_depth - $width}]
-set upper_y [expr {$core_height - $height}]
+# place_macro moves a bank up to one M4 track to put its pins on the tracks, so the top pair
+# stands 0.1 um below the core's top edge rather than on it.
+set upper_y [expr {$core_height - $height - 0.1}]
 set lower_y [expr {$upper_y - $payload_gap - $height}]
 place_bank [lindex $payload 0] $west_x $upper_y MY
 place_bank [lindex $payload 1] $west_x $lower_y MY

@@ -23,9 +23,12 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Banks: the M5 straps cross their M4 supply pins
+# Banks: own M5 straps across their M4 supply pins, joined to the core M6 straps
 define_pdn_grid -name banks -macro -cells $macro_masters -voltage_domains CORE -halo [lrepeat 4 $macro_halo]
+lassign $bank_strap width spacing pitch offset
+add_pdn_stripe -grid banks -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
 
 pdngen
 save_stage pdn

@@ -8,7 +8,9 @@ set route_iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE
 set_thread_count 12
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+dict for {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 if {![grt::have_routes]} {
     global_route -congestion_report_file $stage_dir/congestion.rpt
 }

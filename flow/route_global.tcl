@@ -5,7 +5,9 @@ set ::clock_tree_built 1
 open_stage $::env(INPUT)
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+dict for {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 pin_access
 global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -18,13 +20,13 @@ report_worst_slack -min -digits 1
 # scan enable is released for the electrical repair, which otherwise skips its nets.
 set_placement_padding -global -left 1 -right 1
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 8
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -max_passes 8
 free_hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 global_route -start_incremental

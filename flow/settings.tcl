@@ -54,8 +54,8 @@ set clock_period_ps 1066.6
 set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
-set core_width [expr {3254 * $site_width}]
-set core_height [expr {912 * $row_height}]
+set core_width [expr {3447 * $site_width}]
+set core_height [expr {965 * $row_height}]
 set core_margin [expr {8 * $row_height}]
 set utilization_band {47 57}
 
@@ -79,8 +79,13 @@ for {set n 0} {$n < 16} {incr n} {
 
 # Power grid
 set rail_width 0.018
+# M9 carries the bump array, so its pitch stays at 20 um. M8 runs at half that pitch to shorten
+# the M7 path down to the scoreboard banks.
 set strap {M5 {0.12 0.072 5.4 0.300} M6 {0.288 0.096 5.4 0.513} M7 {0.544 0.256 10.8 2.0}
-           M8 {1.6 0.4 20.0 4.0} M9 {1.6 0.4 20.0 4.0}}
+           M8 {1.6 0.4 10.0 4.0} M9 {1.6 0.4 20.0 4.0}}
+# M5 straps of the bank grid, offset from each bank's lower left corner. At some offsets a strap
+# lands on the end of an M4 pin of one master, and pdngen then leaves out that strap's via.
+set bank_strap {0.12 0.072 1.08 0.36}
 set m8_m9_rc {M8 {8.4e-3} M9 {8.9e-3}}
 
 # Placement and repair

@@ -24,6 +24,11 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $design
 
+# Memories are mapped to flops word by word before synth, so that each flop keeps the RTL name
+# of its word and bit. Inside synth, memory_share widens the ports (u_intake.draw_entry[1][5]
+# then holds word 4) and memory_dff leaves unnamed copies of the read-address registers.
+memory -nordff -nowiden
+
 # Generic synthesis
 synth -flatten -top $design -noabc -run :fine
 opt -full

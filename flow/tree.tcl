@@ -22,6 +22,7 @@ puts "bank clock pins taken off the tree: $open_pins"
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
     -root_buf $clock_root_buffer -buf_list $clock_buffers
+source $flow_dir/restitch.tcl
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 save_stage tree
