@@ -183,59 +183,116 @@ the GDS (250 MB, with the banks as abstracts) followed.
 Sign-off run
 ------------
 
-``signoff run signoff/capim_td.toml -j 13 --record`` ran from a checkout of
-commit 1c5a595 (RTL of 35f83a0, the configuration with the bump array), on the
-routed database and its GDS. It started at 02:58 and had not ended 67 minutes
-later, when this record was written: constrained, exceptions, routing, levels,
-goals, faults and record were still running, so their results are not known
-here. The checks that had ended::
+``signoff run signoff/capim_td.toml -j 6 --record`` ran in full from a checkout
+of commit 1c5a595 (RTL of 35f83a0, the configuration with the bump array), on
+the routed database and its GDS, in both modes at every corner. A first attempt
+at -j 13 had not ended after 67 minutes; this run took 102 minutes (6,112 s to
+the routing check, the slowest). The verdict line::
+
+    SIGNOFF FAIL capim_td-base (not signed off): 20 passed; failed: routing;
+    open: rtl, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen,
+    antenna, rebuilt, levels, faults, record
+
+The routing check failed outright because it had no pending row when the run
+started; its two items now have one, so every miss of this run is listed. The
+checks, in the order they ended::
 
     N/A   frozen       the configuration freezes nothing
-    N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  design       14 of 14 items passed, 1 s
-    PASS  size         2 of 2 items passed, 27 s
-    PASS  bench        16 of 16 items passed, 37 s
+    PASS  size         2 of 2 items passed, 38 s
+    PASS  structure    7 of 7 items passed, 59 s
+    PASS  bench        16 of 16 items passed, 89 s
     N/A   antenna      the kit has no antenna rules
-    PASS  structure    7 of 7 items passed, 73 s
-    PASS  coverage     3 of 3 items passed, 132 s
-    PASS  placement    4 of 4 items passed, 146 s
-    PASS  equiv        6 of 6 items passed, 199 s
-    PASS  crossings    6 of 6 items passed, 213 s
-    PASS  grid         7 of 7 items passed, 234 s
-    PASS  mutants      2 of 2 items passed, 314 s
-    PASS  gatesim      24 of 24 items passed, 472 s
-    FAIL  drc          3 of 10 items passed, 748 s
-    FAIL  lvs          6 of 7 items passed, 761 s
-    PASS  power        4 of 4 items passed, 1182 s
-    PASS  macros       15 of 15 items passed, 1192 s
-    PASS  parasitics   3 of 3 items passed, 1334 s
-    FAIL  electrical   1 of 13 items passed, 1334 s
-    FAIL  slack        31 of 36 items passed, 1338 s
-    PASS  corners      11 of 11 items passed, 1338 s
-    FAIL  ir           0 of 2 items passed, 1414 s
-    FAIL  rtl          4 of 6 items passed, 3471 s
-    PASS  exceptions   3 of 3 items passed, 3838 s
-    PASS  constrained  19 of 19 items passed, 3838 s
-    FAIL  clocks       14 of 16 items passed, 3839 s
-    PASS  sdc          23 of 23 items passed, 3841 s
+    PASS  coverage     3 of 3 items passed, 192 s
+    PASS  equiv        6 of 6 items passed, 193 s
+    PASS  crossings    6 of 6 items passed, 194 s
+    PASS  grid         7 of 7 items passed, 261 s
+    PASS  placement    4 of 4 items passed, 282 s
+    OPEN  lvs          6 of 7 items passed, 552 s
+    PASS  gatesim      24 of 24 items passed, 1007 s
+    PASS  power        4 of 4 items passed, 1298 s
+    PASS  macros       15 of 15 items passed, 1426 s
+    OPEN  ir           0 of 2 items passed, 1550 s
+    OPEN  electrical   1 of 13 items passed, 1561 s
+    PASS  parasitics   3 of 3 items passed, 1564 s
+    PASS  corners      11 of 11 items passed, 1565 s
+    OPEN  slack        31 of 36 items passed, 1566 s
+    OPEN  drc          3 of 10 items passed, 1724 s
+    PASS  mutants      2 of 2 items passed, 1822 s
+    OPEN  rtl          4 of 6 items passed, 4425 s
+    PASS  exceptions   3 of 3 items passed, 4615 s
+    PASS  constrained  19 of 19 items passed, 4615 s
+    OPEN  clocks       14 of 16 items passed, 4615 s
+    PASS  sdc          23 of 23 items passed, 4625 s
+    FAIL  routing      3 of 30 items passed, 6112 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
 
-Other figures from the same run: the setup miss at SS is -47.5 ps over 62 of
-47,611 endpoints (worst ``u_score.priority_mask`` to ``u_score.write_fields``),
-and hold misses -6.6 ps at FF over 9 endpoints (worst ``u_ring.write_valid`` to a
-ring bank's ``wen_in``) and -0.5 ps at TT at one scan input. Slew is over 320 ps
-at 2,905 pins at SS. The static drop is 3.29% on VDD and 2.94% on VSS, both at
-scoreboard bank 7, with the 702 feed points of each rail.
+The figures that ``--record`` wrote to ``runs/signoff.csv`` (the file is
+written by that option, and the next full run compares with it)::
 
-Every failing item stands in signoff/pending with its figure. Gate simulation of
-all 12 runs from random and all-ones starts, equivalence of the final netlist
-with the synthesized one in the functional mode, crossings, structure, coverage
-and mutants pass. The rtl check, which compares the final netlist with the RTL
-register by register, failed: 1,067 flops of the final netlist carry no RTL name
-(such as ``_206911_``), 9,408 RTL registers found no partner and 4,329 were
-reported as differing. That the bench passes on the same netlist suggests a
-matching fault rather than a logic one, but the cause was not analysed. The
-clock-pin slew at TT is 66.6 ps at the worst of 14 pins, over the 60 ps limit.
+    bench_batches_per_kcycle=2796 bench_lanes=3 bench_first_batch_cycles=12
+    synth_cells=1.2158e+05 die_area_um2=45110 core_area_um2=43268
+    cell_area_um2=20697 wire_length_um=1.4537e+06 power_mw=156.77
+    period_ns=1.0666 setup_slack_ns=-0.047479 hold_slack_ns=-0.006628
+    timed_endpoints=98824 exceptions=18 excepted_endpoints=252
+    max_delays_ns=1.0666 batches_per_kcycle_per_lane=932
+
+The misses, each with a pending row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause
+   * - routing
+     - 12,015 router violations (4,377 of them end-of-line keep-out on M2), 1,312
+       shorts, no open net
+     - detailed routing stopped after two repair iterations
+   * - drc
+     - new-rule markers M4.AUX.3 70, M4.S.1 43, M4.S.2 126, M5.S.2 12, V4 39,
+       V5 2, V6 3 (99 of 494 windows)
+     - the same unfinished route; the three V6 markers are signal vias 32 nm
+       apart, not the grid's arrays
+   * - lvs
+     - 773 shorts
+     - the same unfinished route
+   * - electrical
+     - 2,905 pins over 320 ps at SS (worst 454.5 ps), one driver at 23.9 fF
+       against 23.04
+     - detours of the unfinished route, and no repair after routing
+   * - slack
+     - setup -47.5 ps at SS (62 endpoints), hold -6.6 ps at FF (9) and -0.5 ps at
+       TT (1)
+     - extracted wires slower than the estimate, no repair after routing
+   * - ir
+     - 3.29% VDD, 2.94% VSS at scoreboard bank 7
+     - one thin M5 strap per rail across each scoreboard bank
+   * - rtl
+     - 13,737 of 22,404 registers and 108 of 2,036 bank inputs not shown equal
+     - synthesis renamed array registers (below)
+   * - clocks
+     - clock-pin slew 66.6 ps at TT, 14 pins
+     - leaf wires across clock-gate groups up to 157 um wide
+
+Gate simulation of all 12 runs from random and all-ones starts, equivalence of
+the final netlist with the synthesized one in the functional mode, crossings,
+structure, coverage, mutants, constraints, exceptions and goals pass.
+
+The rtl check failed on names, not on logic. The flow after synthesis keeps
+every flop name (synthesized and final netlists share all 22,858), but inside
+Yosys's generic synthesis memory_share widened 17 flop arrays, so that
+``u_intake.draw_entry[1][5]`` held RTL word 4, bit 5, and memory_dff left 68
+read-address copies with generated names (``_206911_`` to ``_206978_``).
+sign-off reads the RTL one register per word, so equal names meant different
+bits. Every failing register has one of these in itself or in its cone. The
+flow now maps memories word by word before generic synthesis; in a trial
+synthesis no flop is left with a generated name, for 1.4% more area.
 
 Own checks on the final database
 --------------------------------

@@ -14,9 +14,10 @@ The design is not signed off. This revision is the base (round-robin cluster
 choice). Its first full pass, from the RTL of commit 35f83a0, has a routed
 database and GDS, but the route was stopped after two of its repair iterations
 (each takes about 50 minutes at this size) with 13,433 router violations left.
-`signoff run` in full ran on it; its misses (DRC, LVS shorts, slew, setup -47.5
-ps at SS, hold -6.6 ps at FF, IR drop 3.29%) stand in signoff/pending with their
-figures, and the project's own checks pass on the final netlist. The RTL freeze
+`signoff run` in full ran on it in both modes at every corner; its misses
+(router violations and shorts, DRC, LVS shorts, slew, setup -47.5 ps at SS, hold
+-6.6 ps at FF, IR drop 3.29%, register matching against the RTL, clock-pin slew)
+stand in signoff/pending with their figures, and the project's own checks pass on the final netlist. The RTL freeze
 is proposed at commit 5d7e691, with the outline for both revisions derived in the
 specification (Outline).
 
@@ -36,7 +37,7 @@ specification (Outline).
 | hold cells after repair | as few as the banks' clocking allows | 8,724 (85 at bank inputs) | first full pass, global route |
 | scan shift through all 16 chains | every chain flushes | all 16 pass (15 of 1,519 or 1,520 flops, one of 68) | first full pass, final netlist, `make scan-flush` |
 | no control output unknown after reset | none | none: 37 one-bit outputs free of X over 485 cycles | first full pass, final netlist, `make xcheck` |
-| sign-off | SIGNOFF PASS | not signed off: drc, lvs, electrical, slack, ir, rtl and clocks fail (pending rows); seven checks had not ended when recorded | first full pass, `signoff run` |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, drc, lvs, electrical, slack, ir, rtl and clocks miss, each now with a pending row; 20 checks pass | first full pass, `signoff run` in full |
 | setup at SS, hold at FF, extracted | no miss | -47.5 ps (62 endpoints), -6.6 ps (9 endpoints) | first full pass, `signoff run` |
 | static IR drop | at most 2% per rail | 3.29% VDD, 2.94% VSS | first full pass, `signoff run` |
 | protocol models | no error | both pass | `make model` |
