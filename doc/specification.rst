@@ -504,8 +504,11 @@ standard cells and 8,393 taps (run record: first full pass). The growth over
 synthesis is 8,724 hold delay cells (6,338 of them on scan paths), 3,930 clock
 tree buffers, 632 clock-gate copies and electrical and timing repair. The base
 is now planned at about 148,000 placed instances and the final drop at about
-155,000. Stitching the chains after the tree, by leaf buffer, should remove most
-of the scan-path delay cells. The specification's synthesized-cell ceiling of
+155,000. The second pass, on the new outline with the chains stitched again
+after the tree, ended global routing with 147,243 instances, of which 8,712 are
+taps and 3,645 hold delay cells (805 of them on scan paths, 49 at bank inputs,
+1,680 at flop data inputs), and 965 clock gates and copies (run record: second
+pass of the base). The specification's synthesized-cell ceiling of
 96,000, with its 1.5 margin for the size check, still holds the 98,610 logic
 cells.
 

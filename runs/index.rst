@@ -89,3 +89,21 @@ stage says otherwise. Overflow and DRC are given once routing has run.
      - 0
      - 13,433 router violations
      - 20,942 um2 of cells and taps, 61.8%
+   * - second pass, clock tree (record: second pass of the base)
+     - 5d7e691
+     - tree, second scan stitch, banks joined, repair
+     - -0.8
+     - -1.2
+     - +4.5
+     - not run
+     - not run
+     - 55% (OpenROAD's figure)
+   * - second pass, global route (record: second pass of the base)
+     - 5d7e691
+     - global route with repair, 25 ps setup margin
+     - +17.5
+     - 0.0
+     - +4.5
+     - 0
+     - not run
+     - 26,743 um2, 55% (OpenROAD's figure)

@@ -58,7 +58,7 @@ of OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` installs rumur from Debia
 | `make bench` | the 12 bench runs on the RTL, through `signoff` |
 | `make model` | the two Murphi models and the throughput model |
 | `make place` | synthesis, floorplan, grid, taps, scan, placement and the timing report |
-| `make route` | clock-gate copies, the tree and bank clocks, hold repair in both modes, global and detailed routing, fill and GDS |
+| `make route` | clock-gate copies, the tree, scan chains stitched again by leaf clock net, bank clocks, hold repair in both modes, global and detailed routing, repair on extracted parasitics with an incremental route (`eco` stage), fill and GDS |
 | `make bumps` | checks that the committed bump feed points match the power grid |
 | `make checks` | the project's own checks on the final database: scan flush, four-state reset check, Vt mix, utilization, clock skew (each has a `-test` target that feeds it a bad input) |
 | `make signoff` | the flow from a clean checkout to GDS, `signoff run` in full and the own checks; takes hours and is not part of CI |
