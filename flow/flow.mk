@@ -130,8 +130,14 @@ $(DRT): $(GRT) $(call content,$(ROUTE_TCL) $(FLOW_DIR)/route_detail.tcl)
 $(ECO): $(DRT) $(call content,$(ROUTE_TCL) $(FLOW_DIR)/route_eco.tcl)
 	$(call run_stage,eco,$(DRT),route_eco.tcl)
 
-$(FINAL): $(ECO) $(call content,$(ROUTE_TCL) $(FLOW_DIR)/finish.tcl)
-	$(call run_stage,final,$(ECO),finish.tcl)
+# The eco stage is off unless ROUTE_ECO=1. Its incremental detailed route on the second pass
+# worked on the whole design again (2.4 million violations at half of its first iteration, and
+# more memory than the machine has), so fill follows detailed routing directly.
+ROUTE_ECO  ?= 0
+FINAL_INPUT := $(if $(filter 1,$(ROUTE_ECO)),$(ECO),$(DRT))
+
+$(FINAL): $(FINAL_INPUT) $(call content,$(ROUTE_TCL) $(FLOW_DIR)/finish.tcl)
+	$(call run_stage,final,$(FINAL_INPUT),finish.tcl)
 
 # Bump feed points for sign-off's IR check, from the power grid; the committed copy must match.
 BUMPS := signoff/capim_td.bumps.toml
