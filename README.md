@@ -11,7 +11,11 @@ front end in batch order. The block is `capim_td`, one flat level in ASAP7 at
 ![first full pass, after global routing](runs/first-full-pass.png)
 
 The design is not signed off. This revision is the base (round-robin cluster
-choice). Its first full pass, from the RTL of commit 35f83a0, has a routed
+choice). Its second pass, from the frozen RTL on the outline of the
+specification, routed clean (no router violation, LVS and DRC clean) but keeps
+setup and hold misses of the extracted route, since its post-route repair stage
+could not route its changes; its sign-off run was still going when this was
+written (runs/, second pass of the base). Its first full pass, from the RTL of commit 35f83a0, has a routed
 database and GDS, but the route was stopped after two of its repair iterations
 (each takes about 50 minutes at this size) with 13,433 router violations left.
 `signoff run` in full ran on it in both modes at every corner; its misses
