@@ -11,9 +11,11 @@ word by word in synthesis, the bank grid's own M5 straps and M8 at 10 um, a
 repair stage on extracted parasitics after detailed routing. Stages up to global
 routing ran on 8 threads, detailed routing on 12.
 
-No picture of this pass is committed yet: detailed routing held 46 GB of the
-machine's 47 for the whole of this record's time, and the picture was not drawn
-while it ran.
+.. image:: second-pass.png
+   :width: 400
+
+The picture is the database after detailed routing, drawn by ``flow/picture.tcl``
+without the grid's special wires.
 
 Stages
 ------
