@@ -161,6 +161,18 @@ had ended when this record was written::
     PASS  grid         7 of 7 items passed, 1080 s
     OPEN  rtl          4 of 6 items passed, 1200 s
     PASS  power        4 of 4 items passed, 1980 s
+    PASS  parasitics   3 of 3 items passed, 2238 s
+    OPEN  electrical   5 of 13 items passed, 2238 s
+    FAIL  slack        33 of 37 items passed, 2240 s
+    PASS  corners      11 of 11 items passed, 2240 s
+
+Slack failed only on the first pass's row for hold at TT, under which nothing
+fails now (removed). The timing misses of the extracted route, with no repair
+after routing: setup -60.6 ps at SS over 20 of 47,541 endpoints (TNS -278.6 ps,
+worst ``u_psend_west.queue_empty`` to ``u_alloc.send_read_data``), hold -2.7 ps
+at FF over 2 endpoints (a scoreboard bank's ``wdata_in``), 162 pins over the
+320 ps slew limit at SS (worst 407.2 ps) and 4 drivers over 23.04 fF (worst
+29.3 fF). The first pass had -47.5 ps over 62 endpoints and 2,905 slew pins.
 
 LVS and DRC are clean: they failed only because the first pass's pending rows for
 shorts and new-rule markers had nothing left under them, and those rows are now
