@@ -208,3 +208,9 @@ Own checks on the final database
    * - the other ``-test`` targets
      - PASS: xcheck fails a cut reset, vt-mix a 30% SLVT netlist, utilization a
        missing database and a 10-20% band, clock-skew a 1 ps limit
+
+Later checks of the same run: exceptions, constrained and sdc pass; clocks and ir
+fail only on the first pass's rows, under which nothing fails now (removed), so
+the clock-pin slew and the static drop on both rails meet their limits with the
+845 feed points of each rail. The routing check had not ended when this record
+was last written, and its first-pass rows stay until it does.
