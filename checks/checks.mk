@@ -6,7 +6,12 @@ CHECK_NETLIST ?= $(FLOW_BUILD)/final/capim_td.v
 CHECK_ODB     ?= $(FLOW_BUILD)/final/capim_td.odb
 SKEW_ODB      ?= $(CHECK_ODB)
 CHECK_BUILD   ?= build/checks
-UTIL_BAND     ?= 40 65
+# The specification's Outline: the base near 52.7% of the core, the final drop near 56%
+ifeq ($(VARIANT),final)
+UTIL_BAND     ?= 54.5 57.5
+else
+UTIL_BAND     ?= 51.5 54.5
+endif
 CHECK_OPENROAD ?= timeout 1800 openroad -no_init -exit
 
 .PHONY: checks checks-test scan-flush scan-flush-test xcheck xcheck-test vt-mix vt-mix-test \

@@ -1,14 +1,12 @@
 #!/bin/bash
-# Full sign-off of one variant from a clean checkout: the flow to GDS, the bump check, the
+# Full sign-off of both revisions from a clean checkout: the flow to GDS, the bump check, the
 # signoff command in full and the project's own checks. Every step runs; the exit status is
 # non-zero if any failed.
 set -u
 cd "$(dirname "$0")/.."
 
-variant=${VARIANT:-base}
-build=build/$variant
-logs=$build/signoff-logs
-mkdir -p "$logs"
+# The base first: the final drop's sign-off holds its pins and outline to the routed base.
+variants=${VARIANTS:-base final}
 passed=0
 failed=0
 failures=()
@@ -29,11 +27,19 @@ step() {
     tail -n 5 "$logs/$name.log"
 }
 
-step flow make VARIANT="$variant" gds
-step bumps make VARIANT="$variant" bumps
-step signoff signoff run signoff/capim_td.toml -D variant="$variant" --out "build/signoff/$variant"
-for check in scan-flush scan-flush-test xcheck xcheck-test vt-mix vt-mix-test utilization utilization-test clock-skew clock-skew-test; do
-    step "$check" make VARIANT="$variant" "$check"
+for variant in $variants; do
+    logs=build/$variant/signoff-logs
+    mkdir -p "$logs"
+    if [ "$variant" = final ]; then
+        step final-src make final-src
+    fi
+    step "$variant-flow" make VARIANT="$variant" gds
+    step "$variant-bumps" make VARIANT="$variant" bumps
+    step "$variant-pins" make VARIANT="$variant" pins
+    step "$variant-signoff" signoff run signoff/capim_td.toml -D variant="$variant" --out "build/signoff/$variant"
+    for check in scan-flush scan-flush-test xcheck xcheck-test vt-mix vt-mix-test utilization utilization-test clock-skew clock-skew-test; do
+        step "$variant-$check" make VARIANT="$variant" "$check"
+    done
 done
 
 if [ "$failed" -ne 0 ]; then
