@@ -15,10 +15,10 @@ endif
 CHECK_OPENROAD ?= timeout 1800 openroad -no_init -exit
 
 .PHONY: checks checks-test scan-flush scan-flush-test xcheck xcheck-test vt-mix vt-mix-test \
-        utilization utilization-test clock-skew clock-skew-test
+        utilization utilization-test clock-skew clock-skew-test logic-sources logic-sources-test
 
-checks: scan-flush xcheck vt-mix utilization clock-skew
-checks-test: scan-flush-test xcheck-test vt-mix-test utilization-test clock-skew-test
+checks: scan-flush xcheck vt-mix utilization clock-skew logic-sources
+checks-test: scan-flush-test xcheck-test vt-mix-test utilization-test clock-skew-test logic-sources-test
 
 # Scan flush
 scan-flush:
@@ -106,3 +106,27 @@ clock-skew-test:
 	@grep "^clock-skew FAIL" $(CHECK_BUILD)/skew-test/tight.log || \
 	  { tail -n 5 $(CHECK_BUILD)/skew-test/tight.log; echo "clock-skew-test FAIL: wrong reason"; exit 1; }
 	@echo "clock-skew-test PASS: a missing database and a 1 ps limit both fail"
+
+# Scan stitching must leave every data input and output port on its logic source: the stitch
+# after placement (scan to global) and again after the tree (gates to tree).
+SOURCES := $(CHECK_BUILD)/sources/$(VARIANT)
+logic-sources: $(SCAN) $(GLOBAL) $(GATES) $(TREE)
+	@mkdir -p $(SOURCES)
+	@for stage in scan:$(SCAN) global:$(GLOBAL) gates:$(GATES) tree:$(TREE); do \
+	  ODB=$${stage#*:} OUTPUT=$(SOURCES)/$${stage%%:*}.txt $(CHECK_OPENROAD) checks/logic_sources.tcl \
+	    > $(SOURCES)/$${stage%%:*}.log 2>&1 || { tail -n 3 $(SOURCES)/$${stage%%:*}.log; exit 1; }; \
+	done
+	python3 checks/compare_sources.py $(SOURCES)/scan.txt $(SOURCES)/global.txt
+	python3 checks/compare_sources.py $(SOURCES)/gates.txt $(SOURCES)/tree.txt
+
+# One logic buffer moved to another flop's output must fail.
+logic-sources-test: $(TREE)
+	@mkdir -p $(SOURCES)/test
+	ODB=$(TREE) OUTPUT=$(SOURCES)/test/rewired.odb $(CHECK_OPENROAD) checks/rewire.tcl > $(SOURCES)/test/rewire.log 2>&1 || \
+	  { tail -n 3 $(SOURCES)/test/rewire.log; exit 1; }
+	ODB=$(SOURCES)/test/rewired.odb OUTPUT=$(SOURCES)/test/rewired.txt $(CHECK_OPENROAD) checks/logic_sources.tcl > $(SOURCES)/test/sources.log 2>&1
+	@if ODB=$(GATES) OUTPUT=$(SOURCES)/test/gates.txt $(CHECK_OPENROAD) checks/logic_sources.tcl > $(SOURCES)/test/gates.log 2>&1 && \
+	    python3 checks/compare_sources.py $(SOURCES)/test/gates.txt $(SOURCES)/test/rewired.txt > $(SOURCES)/test/compare.log; then \
+	  cat $(SOURCES)/test/compare.log; echo "logic-sources-test FAIL: a rewired buffer passed"; exit 1; fi
+	@grep "^logic-sources FAIL" $(SOURCES)/test/compare.log
+	@echo "logic-sources-test PASS: a rewired logic input fails"

@@ -9,7 +9,8 @@ findings are added in the same form, below the first nine. Rows F1 to F8 come
 from a separate review of the specification, interface and rate model as
 changed for the final drop, made apart from the change and against the
 requirements. Rows C1 to C7 come from a read of the base's second routed pass,
-its sign-off run and the flow, before the base was closed.
+its sign-off run and the flow, before the base was closed, and row C8 from the
+sign-off run of the base in the frozen outline.
 
 .. list-table::
    :header-rows: 1
@@ -313,3 +314,20 @@ its sign-off run and the flow, before the base was closed.
      - minor
      - The README's figures and picture come from the closed base's run.
      - README.
+   * - C8
+     - Sign-off's equiv and gate-level simulation failed on the frozen-outline
+       base after routing: ``clu2_data[42]`` and the bit 38 of all eight
+       ``u_score.write_fields`` registers took another flop's value. The stitch
+       after the tree moved each chain's scan output to its new last flop by
+       rewiring the first buffer of the string that led to ``scan_out``, and
+       two such strings began with a repair buffer that also fed logic
+       (``wire3909`` behind ``g_port[2].u_port.clu_data[42]``).
+     - serious
+     - The stitch walks up from ``scan_out`` only through buffers whose output
+       has no other load. A new own check (``make logic-sources``) compares the
+       source of every data input and output port across both stitches; it
+       fails on the routed pass's databases (16 data inputs and the port
+       ``clu2_data[42]`` moved) and passes on the rebuild.
+     - Run record: frozen-outline base, sign-off run and rebuild from
+       placement.
+

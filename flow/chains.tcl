@@ -121,13 +121,16 @@ proc chain_head {chain} {
     return $net
 }
 
-# The first of a string of buffers that ends at a driver, or the driver itself
+# The first of a string of buffers that serve only the scan output, or the port's driver itself.
+# Repair may buffer a chain's last QN net for its logic loads too: such a buffer is left alone,
+# since moving its input to the new last flop would feed that flop to the logic.
 proc upstream_buffer {driver} {
     while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
         set net [[single_input [$driver getInst]] getNet]
         if {$net eq "NULL"} break
         set source [driver_of $net]
         if {$source eq "NULL" || ![string match BUF* [[[$source getInst] getMaster] getName]]} break
+        if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} break
         set driver $source
     }
     return $driver

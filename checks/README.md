@@ -2,7 +2,7 @@
 
 These checks read the final netlist and database of `capim_td` and fail the build when the scan
 chains, the reset behaviour, the threshold voltage mix, the utilization or the clock tree are
-out of line. They are make targets in `checks/checks.mk`. Every target has a `-test` twin that
+out of line, or when scan stitching has moved a logic connection. They are make targets in `checks/checks.mk`. Every target has a `-test` twin that
 feeds it a broken input made at run time under `build/checks/` and passes only if the check
 fails for the expected reason.
 
@@ -13,6 +13,7 @@ fails for the expected reason.
 | `vt-mix` | `CHECK_NETLIST` | Python | SLVT above 28% of standard cells |
 | `utilization` | `CHECK_ODB` | OpenROAD | cells, taps and macros outside `UTIL_BAND` of the core area: 51.5 to 54.5% for the base, 54.5 to 57.5% for the final drop (the specification's Outline: near 52.7% and 56%) |
 | `clock-skew` | `SKEW_ODB` | OpenROAD, once per corner | a port register further than 5% of the core period (53.3 ps) from the mean core_clk arrival |
+| `logic-sources` | the flow's scan, global, gates and tree databases | OpenROAD, Python | a data input or output port whose driving cell or port (through buffers and inverters, with its polarity) differs across the scan stitch after placement or the stitch again after the tree; clock pins, scan inputs, scan enables and scan outputs are left out |
 
 `CHECK_NETLIST` and `CHECK_ODB` default to `build/base/final/capim_td.v` and `.odb`, and
 `SKEW_ODB` to `CHECK_ODB`. `NETLIST` is already the synthesized netlist in the flow's makefile,
