@@ -128,10 +128,11 @@ $(DRT): $(GRT) $(call content,$(ROUTE_TCL) $(FLOW_DIR)/route_detail.tcl)
 	$(call run_stage,drt,$(GRT),route_detail.tcl)
 
 # One ECO round per session, until a round finds nothing to swap (at most twelve)
-$(ECO): $(DRT) $(call content,$(ROUTE_TCL) $(FLOW_DIR)/route_eco.tcl)
+$(ECO): $(DRT) $(call content,$(ROUTE_TCL) $(FLOW_DIR)/route_eco.tcl $(FLOW_DIR)/extract.tcl)
 	@mkdir -p $(FLOW_BUILD)/eco
 	@start=$$(date +%s); status=0; \
-	for round in 0 1 2 3 4 5 6 7 8 9 10 11; do \
+	STAGE_DIR=$(FLOW_BUILD)/eco INPUT=$(DRT) $(OPENROAD) $(FLOW_DIR)/extract.tcl > $(FLOW_BUILD)/eco/extract.log 2>&1 || status=1; \
+	[ $$status -eq 0 ] && for round in 0 1 2 3 4 5 6 7 8 9 10 11; do \
 	  ECO_ROUND=$$round STAGE_DIR=$(FLOW_BUILD)/eco INPUT=$(DRT) $(OPENROAD) $(FLOW_DIR)/route_eco.tcl \
 	    > $(FLOW_BUILD)/eco/eco_$$round.log 2>&1 || { status=1; break; }; \
 	  grep "^round $$round:" $(FLOW_BUILD)/eco/eco_$$round.log; \

@@ -32,13 +32,8 @@ bar_cells
 read_sdc $sdc_file
 set_parasitic_estimates
 
-# One extraction rule set serves both corners. The wires do not change, so the first
-# round's extraction serves every round.
-if {$round == 0} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $stage_dir/routed.spef
-}
+# One extraction rule set serves both corners, and no wire changes, so the extraction made
+# before the first round (extract.tcl) serves every round.
 read_spef -corner slow $stage_dir/routed.spef
 read_spef -corner fast $stage_dir/routed.spef
 
