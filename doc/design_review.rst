@@ -9,8 +9,8 @@ findings are added in the same form, below the first nine. Rows F1 to F8 come
 from a separate review of the specification, interface and rate model as
 changed for the final drop, made apart from the change and against the
 requirements. Rows C1 to C7 come from a read of the base's second routed pass,
-its sign-off run and the flow, before the base was closed, and row C8 from the
-sign-off run of the base in the frozen outline.
+its sign-off run and the flow, before the base was closed, and rows C8 and C9
+from the sign-off run of the base in the frozen outline.
 
 .. list-table::
    :header-rows: 1
@@ -330,4 +330,18 @@ sign-off run of the base in the frozen outline.
        ``clu2_data[42]`` moved) and passes on the rebuild.
      - Run record: frozen-outline base, sign-off run and rebuild from
        placement.
+   * - C9
+     - Sign-off's drc failed on the frozen-outline base with V1.M2.EN.2 and
+       corner-spacing rules that stock blocks never break, and 19 wires of the
+       database were missing from the GDS. The router had left 258,347 M2
+       patches and no V1 stacked on V2, but the final database had no patch and
+       51,918 such stacks, each with the via's bare 5 nm M2 end-cap.
+       ``extract_parasitics`` orders every net's wire in place, and the first
+       ECO round extracted and then saved its database.
+     - serious
+     - The extraction for the ECO runs in a session of its own that writes the
+       SPEF and saves nothing.
+     - Run record: frozen-outline base, sign-off run; the same route through
+       fill and GDS without extraction passes drc (3 of 3 items) and lvs (7 of
+       7).
 

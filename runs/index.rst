@@ -125,3 +125,12 @@ stage says otherwise. Overflow and DRC are given once routing has run.
      - none
      - clean
      - 229 cells to SLVT, 2 to RVT
+   * - base in the frozen outline, routed, ECO and sign-off (record: frozen-outline base, sign-off run)
+     - 5d7e691
+     - detailed route, six ECO rounds, sign-off's extracted timing
+     - +5.1 (-7.5 before the ECO)
+     - 0
+     - +1.5 (-14.5 before the ECO)
+     - none
+     - router clean; sign-off drc failed (wires rewritten by extraction, since fixed); the same route without it clean
+     - 26,903 um2 with macros, 53.0%; 45 cells SLVT, 23 RVT

@@ -8,27 +8,30 @@ compute clusters. Completions come back out of order and leave for the raster
 front end in batch order. The block is `capim_td`, one flat level in ASAP7 at
 937.5 MHz with 16 SRAM macros, built with our own Yosys and OpenROAD scripts.
 
-![base, frozen outline, after global routing](runs/frozen-outline.png)
+![base, frozen outline, after detailed routing, signal wires and fill left out](runs/frozen-outline-routed.png)
 
 The design is not signed off. This revision is the base (round-robin cluster
-choice), built from the RTL frozen at commit 5d7e691 in the outline that is now
-fixed for both revisions (die 194.724 by 271.08 um, 52,785.8 um2; specification,
-Outline). Its latest pass (runs/, base in the frozen outline) has the fixes of
-the second pass's read: every register kept through synthesis, so sign-off's rtl
-check proves all 23,511 of them; parasitic estimates fitted to extraction; and a
-post-route ECO that swaps cells to a same-layout flavour, since the router
-cannot be held to changed nets. That pass routed globally with no overflow and
-+0.1 ps of setup at SS on the estimates. Its detailed route ended clean (0
-violations, 0 antenna violations, 3 h 16 min on 10 threads) just before this
-revision landed, so its ECO, GDS, own checks and sign-off run have not run. The second pass routed clean (LVS, DRC and
-routing clean, IR drop under 2% per rail) but missed setup by 60.6 ps, hold by
-2.7 ps and slew at 162 pins after extraction; those misses stand in
-signoff/pending until a sign-off run of the frozen-outline pass replaces them.
+choice), built from the RTL frozen at commit 5d7e691 in the outline that is fixed
+for both revisions (die 194.724 by 271.08 um, 52,785.8 um2; specification,
+Outline). Its routed pass in that outline closed timing after the post-route ECO,
+which swaps cells to a same-layout SLVT or RVT twin: sign-off read setup +5.1 ps
+at SS and hold +1.5 ps at FF, with no slew or capacitance miss. The same sign-off
+run found two faults of the flow, both now fixed at their cause (design review
+C8 and C9; runs/, frozen-outline base, sign-off run). The scan stitch after the
+clock tree rewired a repair buffer that also fed logic, so gate-level simulation
+and the equivalence checks failed on one output and eight registers; a new own
+check (`make logic-sources`) guards the stitch. And the ECO's extraction rewrote
+the routed wires, which broke the DRC deck; the same route without it passes DRC
+and LVS. The base is being rebuilt from placement with both fixes; its detailed
+route and sign-off run have not finished, and signoff/pending lists the misses of
+the last run with their causes.
 
 The final drop (occupancy-weighted cluster choice) is specified, reviewed
-(design review rows F1 to F8) and written as a patch in eco/ that
-`make final-src` applies to a copy; its bench patch is being brought to the
-reviewed text, and its layout starts from the closed base.
+(design review rows F1 to F8) and written as patches in eco/ that
+`make final-src` applies to a copy. Its bench, coverage and mutant runs pass on
+the final RTL, and its layout has been built through global routing in the same
+outline (56% utilization, setup -26.3 ps on estimates before routing); it has
+not been routed.
 
 ## Targets and results
 
@@ -41,16 +44,19 @@ reviewed text, and its layout starts from the closed base.
 | mutants | 26 of 30, 14 of 20 in control | 26 and 19 | `signoff run --only mutants`, commit 6e0a6d7 |
 | synthesized cells | at most 144,000 logic cells | 124,048 with buffers, 22,966 flops | synthesis, frozen outline, commit 2917f57 |
 | die area | 52,700 to 52,800 um2 | 52,785.8 um2 | floorplan, frozen outline, commit 897e472 |
-| utilization, routed | about 52% for the base | 53% after global routing (placer's figure) | frozen outline, global route, commit 2917f57 |
+| utilization, routed | about 52% for the base | 53.0% (`make utilization`, fill and decap out) | frozen outline, routed, commit 0408264 |
 | rtl check, registers proved | all | 23,511 of 23,511, 2,036 bank inputs of 2,036 | frozen outline, placed database, `signoff run --only rtl`, commit 06c0476 |
+| rtl check on the routed pass | all | 8 of 23,511 differ (the stitch fault, C8) | frozen outline, `signoff run`, commit 0408264 |
+| scan stitches keep every logic source | none moved | 0 of 257,475 on the rebuild's placement (17 moved on the routed pass) | `make logic-sources`, commit 8d9eb63 |
 | setup at SS after global route, estimated | no miss | +0.1 ps (was -51.9 ps before repair) | frozen outline, global route, commit 2917f57 |
-| SLVT share | at most 28% of instances | 0% (138,515 cells, all LVT) | second pass, final netlist, `make vt-mix` |
-| port registers from the mean clock arrival | within 53.3 ps at every corner | 29.4 ps (SS), 27.1 ps (FF) | second pass, `make clock-skew` |
-| scan shift through all 16 chains | every chain flushes | all 16 pass, longest 1,516 flops | second pass, final netlist, `make scan-flush` |
-| no control output unknown after reset | none | none: 37 one-bit outputs free of X over 485 cycles | second pass, final netlist, `make xcheck` |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical and rtl open; routing, LVS, DRC, IR and clocks clean | second pass, `signoff run` in full, commits d7dc1a7 and be84d83 |
-| setup at SS, hold at FF, extracted | no miss | -60.6 ps (20 endpoints), -2.7 ps (2 endpoints); 162 slew pins | second pass, `signoff run` |
-| same, after the post-route ECO replayed | no miss | +7.2 ps, 0.0 ps; 158 slew pins | second pass's route through the eco stage, commit a38e4f0 |
+| SLVT share | at most 28% of instances | 0.03% (45 SLVT and 23 RVT of 138,565 cells) | frozen outline, routed, `make vt-mix`, commit 0408264 |
+| port registers from the mean clock arrival | within 53.3 ps at every corner | 22.7 ps (SS), 15.4 ps (FF) | frozen outline, routed, `make clock-skew`, commit 0408264 |
+| scan shift through all 16 chains | every chain flushes | all 16 pass, longest 1,527 flops | frozen outline, routed, `make scan-flush`, commit 0408264 |
+| no control output unknown after reset | none | none: 37 one-bit outputs free of X over 485 cycles | frozen outline, routed, `make xcheck`, commit 0408264 |
+| sign-off | SIGNOFF PASS | no verdict: the frozen-outline run was stopped before routing, IR, clocks and goals finished; gatesim, equiv, rtl, drc and lvs failed on the two flow faults above, since fixed | frozen outline, `signoff run`, commit 0408264 |
+| setup at SS, hold at FF, extracted | no miss | +5.1 ps, +1.5 ps; no slew or capacitance miss | frozen outline, `signoff run` (slack, electrical), commit 0408264 |
+| same, before the post-route ECO | | -7.5 ps, -14.5 ps, 15 slew pins | frozen outline, eco stage's extraction |
+| DRC and LVS of the routed pass without the ECO's extraction | clean | drc 3 of 3 items, lvs 7 of 7 | `signoff run --only drc,lvs`, commit d8870c4 |
 | static IR drop | at most 2% per rail | under 2% on both rails | second pass, `signoff run` |
 | protocol models | no error | both pass | `make model` |
 
@@ -73,8 +79,8 @@ of OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` installs rumur from Debia
 | `make place` | synthesis, floorplan, grid, taps, scan, placement and the timing report |
 | `make route` | clock-gate copies, the tree, scan chains stitched again by leaf clock net, bank clocks, hold repair in both modes, global and detailed routing, the post-route ECO on extracted parasitics (cells swapped to a same-layout SLVT or RVT twin, no wire changed), fill and GDS |
 | `make bumps` | checks that the committed bump feed points match the power grid |
-| `make checks` | the project's own checks on the final database: scan flush, four-state reset check, Vt mix, utilization, clock skew (each has a `-test` target that feeds it a bad input) |
-| `make signoff` | the flow from a clean checkout to GDS, `signoff run` in full and the own checks; takes hours and is not part of CI |
+| `make checks` | the project's own checks on the final database: scan flush, four-state reset check, Vt mix, utilization, clock skew, and on the placed databases that the scan stitches keep every logic source (each has a `-test` target that feeds it a bad input) |
+| `make signoff` | both revisions, base first, from a clean checkout to GDS, `signoff run` in full and the own checks; takes hours and is not part of CI |
 | `make final-src` | the final drop's sources in build/final/src: the base with the patches in eco/ applied |
 | `make ci` | what CI runs (`.ci/run` calls it) |
 
