@@ -807,4 +807,5 @@ Verification
 ------------
 
 The reference model and the testbench come from this page and the interface
-document. The results are recorded once measured.
+document. The results are recorded once measured. The bench runs, the two formal proofs and the
+mutants that survive are described in Capim-TD verification.

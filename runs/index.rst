@@ -134,3 +134,12 @@ stage says otherwise. Overflow and DRC are given once routing has run.
      - none
      - router clean; sign-off drc failed (wires rewritten by extraction, since fixed); the same route without it clean
      - 26,903 um2 with macros, 53.0%; 45 cells SLVT, 23 RVT
+   * - mutant survivors of both revisions (record: mutant survivors)
+     - 5d7e691 and the final drop's patch
+     - bench and mutant draws
+     - not timed
+     -
+     -
+     -
+     -
+     - base 26 of 30 and 20 of 20, final drop 27 of 30 and 20 of 20

@@ -1831,7 +1831,38 @@ module capim_td_tb;
       if (records * 1000 / 800 < bound * 95 / 100)
         fail($sformatf("group_sizes: %0d batches per kcycle for groups of %0d, under 95%% of %0d", records * 1000 / 800, size, bound));
     end
+    wait_idle(20000);
+    backlog_drain();
     finish_run();
+  endtask
+
+  // One-batch groups with 32-byte payloads wait in the ring until the result of
+  // the first one arrives, and then each batch needs a delivery of three beats
+  // on its edge. Both edge senders busy would take 384 cycles for 256 groups.
+  // The payload buffer's eight entries keep the drain within an eighth of
+  // that, and a lost entry costs more.
+  task automatic backlog_drain();
+    localparam int GROUPS = 256;
+    int base;
+    int span;
+    int limit;
+    configure_traffic();
+    fabric_auto = 1'b0;
+    fabric_offer = 100;
+    fabric_gap = 0;
+    latency_min = 40;
+    latency_max = 40;
+    base = group_tasks.size();
+    new_draw(GROUPS);
+    for (int i = 0; i < GROUPS; i++) add_group(32, 32);
+    for (int i = 1; i < GROUPS; i++) fabric_manual.push_back(base + i);
+    fabric_manual.push_back(base);
+    wait_idle(20000);
+    span = int'(group_first_seen_cycle[base + GROUPS - 1] - group_first_seen_cycle[base]);
+    limit = GROUPS * 3 / 2 * 9 / 8;
+    $display("backlog: %0d one-batch groups with 32-byte payloads left in %0d cycles, limit %0d", GROUPS, span, limit);
+    if (span > limit)
+      fail($sformatf("backlog: %0d one-batch groups took %0d cycles from the first batch to the last, limit %0d", GROUPS, span, limit));
   endtask
 
   // Stale results around one head: each head nibble set to every value, with

@@ -1,0 +1,223 @@
+Capim-TD verification
+=====================
+
+The block is verified at its ports by one self-checking testbench,
+``tb/capim_td_tb.sv``, written from the specification and the interface
+document. Two small formal proofs cover rules inside the block that the ports
+cannot show. The sign-off command runs the bench on the RTL and the netlists,
+measures coverage, and draws mutants of the RTL to see whether the bench
+notices them.
+
+Testbench
+---------
+
+The bench drives ``capim_td`` as its neighbours would. A command processor
+sends draw records, an export fabric sends results out of order within the
+255-sequence rule, 16 cluster models take batch and payload beats and answer
+with completions after a set latency, and a raster sink takes the records. An
+APB requester reads and writes the registers in ``pclk``.
+
+A reference model holds every draw, group and batch since the last core reset.
+Every batch beat is checked against it when it appears: its fields, its
+cluster's payload (byte by byte, from the payloads that cluster received), the
+``payload_sent`` flag, the credits held, and the order of batches on each port.
+Every raster record is checked for batch order and for the fields of its
+completion. Counters, ``STATUS`` and ``CREDIT<n>`` are read back at the end of
+each run. A run fails on any mismatch, on a watchdog of 10,000 cycles without a
+retirement, or on a cycle budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - traffic and checks
+   * - ``workload``
+     - The mixed-count workload of the specification, with ``ras_ready`` low in
+       every fourth phase. Prints the rate (``FIGURE batches_per_kcycle``).
+   * - ``latency``
+     - Nine groups one at a time on an idle block. The first batch beat must
+       appear within 12 cycles of the header.
+   * - ``reset_core``
+     - Core resets in traffic and against every ``pclk`` cycle of a write, with a
+       stray completion in the first cycle after the reset.
+   * - ``reset_apb``
+     - The register map, unlisted addresses, APB resets against reads and
+       writes, and ``CLUSTER_ENABLE`` and ``PAUSE`` in traffic.
+   * - ``reset_both``
+     - Both resets together, released in either order.
+   * - ``raster``
+     - Four records a beat whenever four can retire, then random ``ras_ready``.
+   * - ``slot_reuse``
+     - Small groups one at a time, so that payload slots are reused, under
+       changing ``CLUSTER_ENABLE`` masks. Checks round-robin order.
+   * - ``culled``
+     - 300 zero-task results with payload beats, then the workload.
+   * - ``payload_delay``
+     - Gaps after the header on an idle block, a backlog of long groups, and
+       bypassed groups that wait under ``PAUSE``.
+   * - ``bad_completions``
+     - Completions for every unissued slot, early completions, duplicates and
+       pairs on two ports in one cycle.
+   * - ``group_sizes``
+     - Groups of 4 to 16 batches with 32-byte payloads in order. Each rate must
+       reach 95% of the lower of ``B/3`` and ``LANES`` batches per cycle. Then
+       the backlog drain below.
+   * - ``window``
+     - Headers that wait ahead of the window, a ring wrap after a bypass,
+       duplicate, stale and overlong results, and stale results at 16 heads.
+
+The final drop's bench (``eco/final_tb.patch``) adds a model of the
+occupancy-weighted choice that checks every choice, and directed cases for
+``SPLIT_THRESHOLD``, ``OCCUPANCY<n>`` and the choice order in ``reset_core``,
+``reset_apb``, ``reset_both``, ``slot_reuse`` and ``bad_completions``.
+
+Backlog drain
+~~~~~~~~~~~~~
+
+At the end of ``group_sizes``, results 1 to 255 of a draw of 256 one-batch
+groups (32 tasks, 32-byte payloads) are sent before result 0. Every group but
+the first then waits in the ring and the payload store, and once result 0
+arrives the allocator takes one group a cycle. Each batch needs its own
+delivery of three payload beats, and each edge sender sends one beat a cycle,
+so the 256 groups need at least 384 cycles with both senders busy throughout.
+Round-robin order gives each edge eight groups in a row. The payload buffer
+holds eight groups' payloads, so the other edge's next run can start while one
+edge finishes its own. The bench requires the last group's first batch beat
+within an eighth above the senders' limit, 432 cycles after the first group's.
+In the final drop the run first writes ``SPLIT_THRESHOLD`` to 2,047, which
+gives the base's order, because the limit is derived for round-robin order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - base
+     - final drop
+   * - as designed
+     - 412 cycles
+     - 415 cycles
+   * - payload buffer entry 6 never freed
+     - 442 cycles
+     - 446 cycles
+
+Formal proofs
+-------------
+
+Both proofs use SymbiYosys with the ``read_slang`` front end, bind a property
+module into the unit and start from registers at zero. They read the base RTL,
+and the final drop leaves ``ctd_ring`` as it is. Each is run from the project's
+root (``sby -f -d build/formal/NAME tb/NAME.sby``) and is not part of CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - files
+     - property
+     - result
+   * - ``tb/place_order.sby``, ``tb/place_order_props.sv``
+     - In ``ctd_place`` the clusters at or after the round-robin pointer
+       (``after``) form an upper range, and no eligible cluster in the wrapped
+       half of the 32-position order has an eligible cluster of the same or a
+       lower number in the first half.
+     - PDR, proved in 3 s
+   * - ``tb/ring_rows.sby``, ``tb/ring_rows_props.sv``
+     - After the first core reset, ``ctd_ring`` never reads and writes one row of
+       a bank in the same cycle. The banks are stubs. The proof assumes what
+       the ring's own assertions hold of intake and the payload store: a
+       payload-done index is present and not yet arrived, the present bit used
+       for a header is that entry's, and the empty flag matches the task count.
+     - k-induction, depth 3, proved in 9 s
+
+Each proof was seen to fail on a property that does not hold. With the second
+condition of the first proof taken over every pair of positions, PDR finds the
+ordinary wrap of the pointer in 4 steps. Without the row compare, the second
+proof's property (no bank is read and written in one cycle) fails in a 3-step
+trace.
+
+Mutants
+-------
+
+``signoff run --only mutants`` draws 30 mutants over all modules and 20 more in
+control logic, and the bench must catch 26 and 14 of them. Each mutant changes
+one bit of the RTL as Yosys reads it, without assertions, so a mutant that only
+an RTL assertion would catch counts as a survivor.
+
+Survivors
+~~~~~~~~~
+
+These are the survivors of the draws on the base and the final drop, with what
+each mutation does and why it is or is not caught. Numbers are the base's,
+with the final drop's in parentheses.
+
+1 (2): ``u_psend_west.coming_payload``, ``lane_valid[2]`` stuck at 1
+    The lane registers keep the last dispatch's clusters and lengths through
+    cycles without dispatch. The west sender then counts lane 2 as a delivery
+    still coming, in ``coming_count`` and a cycle later in ``held_coming``.
+    ``send_ready`` (room for two more cycles of deliveries) compares the queue
+    count plus both lane counts with 10, so it can fall early by up to two. The
+    same term also picks the read address for an empty queue, which is used a
+    cycle later only for a lane of this edge that was dispatched, and in a cycle
+    without dispatch there is none. A lane dispatched without a batch carries a
+    length of zero, so the extra count appears only after a full dispatch whose
+    lane 2 went west with a payload, and only while a lane stage is empty. The
+    true sum is then the queue count plus at most one lane stage, and it must be
+    9 or 10 for the mutant to hold back a dispatch. Each queued delivery holds
+    one of the eight payload buffer entries. No run and no seed of a stress run
+    with small groups, ``PAUSE`` and cluster masks brought the sum above 8 with
+    a stale lane, but we have not proved that it cannot get there. If it did, a
+    dispatch would be one or two cycles late with every output still correct.
+    The specification times dispatch only on an idle block, so no check that
+    follows its rules can catch the mutant. It stays.
+
+2: ``u_place.ahead[120]`` stuck at 1 in ``a[p - 1] && b[m - p]``
+    Bit 120 is ``ahead[4][23][0]``, and the term is the one that makes
+    ``seen[23]`` say that three eligible clusters lie ahead of position 23 when
+    positions 7 to 22 hold one and positions 0 to 6 hold two. With the mutation
+    two in positions 0 to 6 are enough. Position 23 is cluster 7 below the
+    pointer, which puts the pointer above 7, and then positions 0 to 6 are
+    empty because the pointer mask is an upper range. ``seen[23]`` is read only
+    together with ``ordered[23]``, so no input sequence tells the mutant from
+    the design. ``tb/place_order.sby`` proves both facts, and a miter of
+    ``ctd_place`` against a copy with the one change proved every output equal
+    in every cycle from a start of zeros (PDR, 43 s). The same change one
+    position over, where the pointer allows it, fails the miter in 3 steps.
+
+14 (14): write clock inverted at ``u_ring.g_bank[3].u_bank.u_macro``
+    The write enable, row and data of a ring bank come from registers on the
+    rising edge of ``clk``, so a write on the falling edge stores what the next
+    rising edge would, half a cycle earlier. In zero-delay simulation, RTL or
+    netlist, the only difference is a read of the same row at the rising edge
+    in between, which would then return the new row instead of the old one.
+    ``tb/ring_rows.sby`` proves that the ring never reads and writes one row in
+    the same cycle: a row is written the cycle after its header is accepted,
+    which needs the entry not present, and it is read only once arrived. No
+    input sequence at the ports can show this mutant. Only a simulation with
+    the macro's timing, or static timing of the mutated netlist, would show it,
+    as a write that gets half a period (533 ps) instead of a whole one.
+
+23 (24): bit 1 of ``allocatable[bypass_entry] = 1'b0`` inverted before the NOT
+    While the allocator reserves a payload buffer entry for an idle bypass,
+    entry 1 is kept from store reads when another entry is reserved, and left
+    to them when entry 1 is the reserved one. Most often the store read just
+    takes another free entry, which no output shows, because entries are
+    interchangeable and cleared when taken. When entry 1 is the only free
+    entry besides the reserved one, the read waits until the reservation
+    drops, at most two cycles (and in the opposite case it takes the reserved
+    entry where the design waits). The bypass itself cannot land on an entry
+    taken this way, because the ring does not bypass in the two cycles after a
+    group on the stream, and by then the reservation has been chosen again.
+    The effect is a group one or two cycles early or late while six or seven
+    entries are held by deliveries with the allocator's window empty. A stress
+    run with small groups, ``PAUSE`` and cluster masks reached that state in
+    three of nine seeds, and in two of them batches left at other cycles. The
+    specification does not time a group in that state, so no check following
+    its rules can catch the mutant. It stays.
+
+107 (107): ``u_alloc.releasing[6]`` stuck at 0 as the condition of the ``in_use`` clear
+    Payload buffer entry 6 is never freed once used, so the allocator runs on
+    seven entries. Nothing is lost or reordered, and every rate the
+    specification states is still met (the ``workload`` rate falls from 2,792
+    to 2,777 per kcycle). The backlog drain above catches it, at 442 cycles in
+    the base and 446 in the final drop against the limit of 432.
