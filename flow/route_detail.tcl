@@ -5,8 +5,7 @@ set ::clock_tree_built 1
 open_stage $::env(INPUT)
 set route_iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 64}]
 
-# Detailed routing repeats exactly only at a fixed thread count. At 12 threads the router held
-# 47.7 GB on this 48 GB machine and ran partly from swap.
+# Detailed routing repeats exactly only at a fixed thread count.
 set_thread_count $route_threads
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

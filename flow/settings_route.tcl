@@ -16,7 +16,10 @@ set hold_margin 5.0
 set eco_margin 5.0
 
 # Routing and fill
-set route_threads 10
+# The router's memory follows the routed share of the design, not its threads: at half of the
+# first iteration it held 38.7 GB on 10 threads and 39.5 GB on 14, which got there 1.33 times
+# faster (11:53 against 8:55).
+set route_threads 14
 # Capacity held back from global routing on each layer. With 0.25 everywhere, M3 was 62% used
 # and M7 9%, and the first detailed route's violations lay mostly on M2 and M3.
 set routing_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.25 M6 0.15 M7 0.15}
