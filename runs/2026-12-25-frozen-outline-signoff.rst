@@ -131,15 +131,57 @@ chains, longest 1,527) and xcheck (37 one-bit outputs free of X). The scan flush
 and four-state checks did not see the rewired logic, since neither compares
 function.
 
+Hand-off views
+--------------
+
+``make handoff`` ran in full on Capim-TD for the first time, on the routed pass
+through fill and GDS without the ECO (build folder of its own, the route of this
+record): LEF (20 s), SPEF (90 s), timing models at SS, TT and FF (one session
+each, 138 to 148 s), timing reports in both modes at SS and FF (99 to 136 s) and
+static IR on both rails (439 s). Without the ECO the reports read setup -7.5 ps
+at SS and hold -6.7 ps at FF in func mode, and IR drop 1.92% on VDD and
+1.99% on VSS against the 2% limit. The hold figure, with only the fast corner
+loaded, is 7.8 ps better than the eco stage's first reading of the same route
+with both corners loaded (-14.5 ps), as sign-off's single-corner timing was
+after the ECO (+1.5 against +0.6 ps). These views are of a pass with the
+stitch fault, so they are not delivered.
+
 Rebuild
 -------
 
 The base is rebuilt from global placement with both fixes (the stitch is an input
-of that stage). Its detailed route (about 3 h 20 min on 10 threads) had not
-finished when this record was written, so the base is not signed off. The
-layout picture (runs/frozen-outline-routed.png) is the routed pass of this
+of that stage), and again from the clock-gate copies once the router was set to
+14 threads; both rebuilds gave the same global route. A detailed route from it
+reached half of the first iteration in 8 min 55 s on 14 threads against
+11 min 53 s on 10, at 39.5 GB against 38.7 GB, and was stopped there, since a
+full route (about 2.5 hours on 14 threads) and a sign-off run did not fit in the
+time left. The final drop was rebuilt the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - setup at SS, estimated (ps)
+     - hold at FF (ps)
+     - overflow
+     - utilization
+     - logic-sources
+   * - base
+     - -2.4 (TNS -2.5)
+     - +5.0
+     - none
+     - 53% (26,904 um2 with macros)
+     - PASS on both stitches
+   * - final drop
+     - -26.3 (TNS -46.8)
+     - +4.3
+     - none
+     - 56% (28,586 um2 with macros)
+     - PASS on both stitches
+
+The layout picture (runs/frozen-outline-routed.png) is the routed pass of this
 record with its signal wires and fill left out; the rebuild keeps its floorplan.
 
-Not run or unchecked: the routing, IR, clocks and goals checks of this pass; the
-hand-off views of this pass (LEF, SPEF and the SS and TT timing models were
-written before the run was stopped, then discarded with the pass).
+Not run or unchecked: the routing, IR, clocks and goals checks of the sign-off
+run of this pass; the detailed route, ECO, GDS and sign-off of the rebuild of
+either revision; ``make signoff`` from a clean clone.

@@ -143,3 +143,21 @@ stage says otherwise. Overflow and DRC are given once routing has run.
      -
      -
      - base 26 of 30 and 20 of 20, final drop 27 of 30 and 20 of 20
+   * - rebuild of the base with the stitch and extraction fixes (record: frozen-outline base, sign-off run)
+     - 5d7e691
+     - global route and repair
+     - -2.4 (estimate)
+     - -2.5
+     - +5.0
+     - none
+     - not run
+     - 26,904 um2 with macros, 53%
+   * - final drop, same flow (record: frozen-outline base, sign-off run)
+     - 5d7e691 with the final drop's patch
+     - global route and repair
+     - -26.3 (estimate)
+     - -46.8
+     - +4.3
+     - none
+     - not run
+     - 28,586 um2 with macros, 56%

@@ -22,16 +22,19 @@ clock tree rewired a repair buffer that also fed logic, so gate-level simulation
 and the equivalence checks failed on one output and eight registers; a new own
 check (`make logic-sources`) guards the stitch. And the ECO's extraction rewrote
 the routed wires, which broke the DRC deck; the same route without it passes DRC
-and LVS. The base is being rebuilt from placement with both fixes; its detailed
-route and sign-off run have not finished, and signoff/pending lists the misses of
-the last run with their causes.
+and LVS. The base is rebuilt with both fixes through global routing (no overflow,
+setup -2.4 ps on estimates, hold +5.0 ps, 53%); its detailed route, ECO and
+sign-off run have not run yet, and signoff/pending lists the misses of the last
+run with their causes.
 
 The final drop (occupancy-weighted cluster choice) is specified, reviewed
 (design review rows F1 to F8) and written as patches in eco/ that
 `make final-src` applies to a copy. Its bench, coverage and mutant runs pass on
 the final RTL, and its layout has been built through global routing in the same
-outline (56% utilization, setup -26.3 ps on estimates before routing); it has
-not been routed.
+outline (56% utilization, setup -26.3 ps on estimates, no overflow); it has not
+been routed. `make handoff` has written every hand-off view of a routed
+Capim-TD database (runs/, frozen-outline base, sign-off run), but none of a
+signed-off revision yet. Release 1.0 has not been made.
 
 ## Targets and results
 
@@ -51,6 +54,7 @@ not been routed.
 | rtl check on the routed pass | all | 8 of 23,511 differ (the stitch fault, C8) | frozen outline, `signoff run`, commit 0408264 |
 | scan stitches keep every logic source | none moved | 0 of 257,475 on the rebuild's placement (17 moved on the routed pass) | `make logic-sources`, commit 8d9eb63 |
 | setup at SS after global route, estimated | no miss | +0.1 ps (was -51.9 ps before repair) | frozen outline, global route, commit 2917f57 |
+| same, the rebuild with both flow fixes | no miss | -2.4 ps (TNS -2.5 ps), hold +5.0 ps, no overflow; final drop -26.3 ps, 56% | rebuild, global route, commit 633dce9 |
 | SLVT share | at most 28% of instances | 0.03% (45 SLVT and 23 RVT of 138,565 cells) | frozen outline, routed, `make vt-mix`, commit 0408264 |
 | port registers from the mean clock arrival | within 53.3 ps at every corner | 22.7 ps (SS), 15.4 ps (FF) | frozen outline, routed, `make clock-skew`, commit 0408264 |
 | scan shift through all 16 chains | every chain flushes | all 16 pass, longest 1,527 flops | frozen outline, routed, `make scan-flush`, commit 0408264 |
