@@ -3,10 +3,10 @@ Capim-TD verification
 
 The block is verified at its ports by one self-checking testbench,
 ``tb/capim_td_tb.sv``, written from the specification and the interface
-document. Two small formal proofs cover rules inside the block that the ports
-cannot show. The sign-off command runs the bench on the RTL and the netlists,
-measures coverage, and draws mutants of the RTL to see whether the bench
-notices them.
+document. Small formal proofs cover rules inside the block that the ports
+cannot show, and one shows that a surviving mutant changes no output. The
+sign-off command runs the bench on the RTL and the netlists, measures
+coverage, and draws mutants of the RTL to see whether the bench notices them.
 
 Testbench
 ---------
@@ -143,10 +143,11 @@ two entries free, because the case then tests nothing.
 Formal proofs
 -------------
 
-Both proofs use SymbiYosys with the ``read_slang`` front end, bind a property
+The proofs use SymbiYosys with the ``read_slang`` front end, bind a property
 module into the unit and start from registers at zero. They read the base RTL,
-and the final drop leaves ``ctd_ring`` as it is. Each is run from the project's
-root (``sby -f -d build/formal/NAME tb/NAME.sby``) and is not part of CI.
+and the final drop leaves ``ctd_ring`` and ``ctd_psend`` as they are. Each is
+run from the project's root (``sby -f -d build/formal/NAME tb/NAME.sby``) and
+is not part of CI.
 
 .. list-table::
    :header-rows: 1
@@ -168,12 +169,66 @@ root (``sby -f -d build/formal/NAME tb/NAME.sby``) and is not part of CI.
        payload-done index is present and not yet arrived, the present bit used
        for a header is that entry's, and the empty flag matches the task count.
      - k-induction, depth 3, proved in 9 s
+   * - ``tb/psend_coming.sby``, ``tb/psend_coming_props.sv``
+     - After the first core reset, the west ``ctd_psend`` never queues more than
+       eight deliveries, and the queue count plus the count of either lane stage
+       is at most 9, under the lane rules listed below.
+     - k-induction, depth 1, proved in 345 to 442 s
+   * - ``tb/psend_coming_miter.sby``, ``tb/psend_coming_miter.sv``
+     - The west ``ctd_psend`` and a copy with ``lane_valid[2]`` taken as 1 in
+       ``coming_payload`` show the same ports after the first core reset, with
+       the read address and length compared only when a read is made. The
+       first cycle is a core reset, and the invariants of the sender proof
+       are taken as proved.
+     - k-induction, depth 1, proved in 64 to 90 s
+
+The sender proofs leave the lanes free except for rules of the allocator and
+the cluster choice, assumed in every cycle outside reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - rule on the lanes
+     - source
+   * - A group's batches come in order, and its last one ends it.
+     - Capim-TD specification, Normal operation
+   * - A group that starts holds an entry with no delivery still to read in
+       this sender.
+     - Capim-TD specification, Payload buffer under Protocol decisions
+   * - That entry is carried by no earlier lane of its cycle and no lane of
+       the two cycles before, because a group keeps its entry until its last
+       batch is dispatched and reaches the marking stage three cycles after it
+       takes an entry.
+     - Capim-TD specification, Payload buffer and the latency table under
+       Units and pipeline
+   * - A group marks each cluster once.
+     - Capim-TD specification, Normal operation
+   * - Only a batch with a payload is marked or ends its group for the senders.
+     - not stated (``lane_marked`` and ``lane_last`` in ``ctd_alloc``)
+   * - In a cycle with a dispatch, a lane without a batch has a length of zero.
+     - not stated (the cutter in ``ctd_alloc`` clears an unused lane)
+
+The queue proof needs a copy of the entries with a delivery to read, kept
+from the sender's own starts and pops, so that the queue count is a count of
+entries and the bound of eight follows without a pigeonhole argument. The
+miter builds its mutant copy with ``sed`` in the proof script and stops if
+line 60 of ``ctd_psend.sv`` no longer matches. Both copies get the same read
+data, which the sender loads only in the cycle after a read. With the sender
+invariants asserted instead of assumed, the miter proved once in 971 s and ran
+out of a 20-minute limit on a second run, so it takes them from the sender
+proof, which reads the same RTL under the same lane rules.
 
 Each proof was seen to fail on a property that does not hold. With the second
 condition of the first proof taken over every pair of positions, PDR finds the
 ordinary wrap of the pointer in 4 steps. Without the row compare, the second
 proof's property (no bank is read and written in one cycle) fails in a 3-step
-trace.
+trace. With the queue bound of the sender proof lowered to seven, a bounded
+check queues eight deliveries in step 5. Without the rule that a lane without
+a batch has no length, a bounded check of the miter's port comparisons finds
+``send_ready`` apart in step 5, after two dispatches of two lanes with a
+32-byte lane 2 left from the dispatch before (queue count 6, lane counts 2 and
+1, which the mutant counts as 3 and 2).
 
 Mutants
 -------
@@ -195,25 +250,27 @@ with the final drop's in parentheses.
     cycles without dispatch. The west sender then counts lane 2 as a delivery
     still coming, in ``coming_count`` and a cycle later in ``held_coming``.
     ``send_ready`` (room for two more cycles of deliveries) compares the queue
-    count plus both lane counts with 10, so it can fall early by up to two. The
-    same term also picks the read address for an empty queue, which is used a
-    cycle later only for a lane of this edge that was dispatched, and in a cycle
-    without dispatch there is none. A lane dispatched without a batch carries a
-    length of zero, so the extra count appears only after a full dispatch whose
-    lane 2 went west with a payload, and only while a lane stage is empty. The
-    true sum is then the queue count plus at most one lane stage, and it must be
-    10 in the first cycle without dispatch, or 9 or 10 later, for the mutant to
-    hold back a dispatch. We think it never is. Each queued delivery holds its
-    own payload buffer entry, and a group's second delivery on an edge starts
-    only in the cycle in which its first one is popped, so the queue holds at
-    most the eight entries that three bits name. Of the held lanes' entries,
-    only the group running on from earlier dispatches can also be queued,
-    because a group that starts carries an entry that no sender still holds.
-    The true sum with a stale lane is therefore at most 9 in the first cycle
-    and 8 later, and no bench run brought it above 5. If the argument holds,
-    no input sequence at the ports shows the mutant. It is not proved: an
-    attempt on ``ctd_psend`` alone, with the allocator's entry rules as
-    assumptions, did not finish with PDR or k-induction. It stays.
+    count plus both lane counts with 10, so it can fall early by up to two. A
+    lane dispatched without a batch carries a length of zero, so the extra
+    count appears only after a full dispatch whose lane 2 went west with a
+    payload, and only while a lane stage is empty. The true sum is then the
+    queue count plus one lane stage. The mutant holds back a dispatch only if
+    that sum is 10 in the first cycle without dispatch or in the first cycle
+    with one after it, or if the queue count is 9 or 10 later. Each queued
+    delivery holds its own payload buffer entry, and a group's second delivery
+    on an edge starts only in the cycle in which its first one is popped, so
+    the queue holds at most the eight entries that three bits name. Of either
+    lane stage's entries, only the group running on from earlier dispatches
+    can also be queued, because a group that starts carries an entry with no
+    delivery still to read. ``tb/psend_coming.sby`` proves both bounds (eight,
+    and 9 for the queue with either lane stage), and ``tb/psend_coming_miter.sby``
+    proves that the mutant copy shows the same ports as the design. The same
+    term also picks the read address for an empty queue, which the miter
+    shows is used only when a lane of this edge was dispatched, and then both
+    copies pick the same lane. Both proofs rest on the lane rules above, two
+    of which the specification does not state. With those rules no input
+    sequence at the ports shows the mutant, so no bench change can catch it.
+    It stays.
 
 2: ``u_place.ahead[120]`` stuck at 1 in ``a[p - 1] && b[m - p]``
     Bit 120 is ``ahead[4][23][0]``, and the term is the one that makes

@@ -66,32 +66,101 @@ West sender's coming count
 
 The mutant counts lane 2 of the last dispatch as a delivery still to come
 once a cycle passes without dispatch, in ``coming_count`` and a cycle later in
-``held_coming``, so the sum behind ``send_ready`` rises by one in the first
-cycle without dispatch and by two after that. It holds back a dispatch only if
-the true sum is then 10 in the first cycle, or 9 or 10 later. We think neither
-can happen. Each queued delivery holds its own payload buffer entry, and a
-group's second delivery on an edge starts only in the cycle in which its first
-one is popped, so the queue never holds more than the eight entries that three
-bits can name. In the first cycle without dispatch the sum adds the held
-lanes, and of their entries only the group running on from earlier dispatches
-can also be queued, because a group that starts carries an entry that no
-sender still holds. That caps the true sum at 9 in the first cycle and at the
-queue count, 8 at most, later, and the mutant's sum then stays at 10 or below.
-A probe of the west sender's counts, bound into the design for the twelve runs
-of the bench before this change, saw a sum of 7 at most, and 5 with a stale
-lane.
+``held_coming``. The sum behind ``send_ready`` then rises by one in the first
+cycle without dispatch, by two after that, and by one again in the first cycle
+with a dispatch, where ``held_coming`` still holds the stale lane. The earlier
+argument missed the last case, which needs the queue count plus the marking
+stage's count to stay at 9 or below. We proved all three bounds and then the
+mutant itself, on be8d789 with this change.
 
-This is an argument, not a proof. We tried to prove it with SymbiYosys on the
-west ``ctd_psend`` alone, with the lane registers and the allocator's entry
-rules as assumptions and the queue, held-stage and group-state invariants
-that an induction needs as assertions. Neither ``abc pdr`` (with and without
-``scorr``) nor k-induction with yices or z3 finished in 30 to 45 minutes. A
-bounded check of the distinct entries alone, with one entry value left free,
-then reported two queued deliveries of that value three cycles after reset,
-which may be a fault of the property module or of the argument, and which we
-could not settle in the time left. The proof files are therefore not in the
-repository, and the mutant stays a survivor. If the argument holds, it changes
-no output, and no check at the ports can fail on it.
+The bounded check that reported two queued deliveries of one entry value was
+a fault of its own set-up. Its ``e_star`` was never assigned, and ``setundef
+-undriven -anyconst w:u_coming_props.e_star`` gave the wire a constant that
+drove nothing, because each comparison with ``e_star`` read its own undefined
+value. The following ``setundef -undriven -anyseq`` made each of those a free
+input in every cycle. In the trace the queue held entries 1 and 7 in step 3,
+and the free inputs of its two comparisons were 1 and 7. Neither the
+assumptions nor the design was at fault.
+
+The new property module for ``ctd_psend`` alone states the lane rules as
+assumptions (listed with their sources in Capim-TD verification, under Formal
+proofs) and the queue, open-delivery, held-stage and group invariants as
+assertions. An earlier induction had stalled on a single step for 15 minutes
+or more. With the count bounds assumed, the other invariants went through in
+97 s, and the bounds then stalled alone in a 300 s limit even with a popcount
+of the queued entries. The count needs a pigeonhole argument over eight entry
+values, so we added a register of the entries with a delivery to read, kept
+from the sender's starts and pops, and the facts that a pop takes a queued
+entry and a start a new one. The queue count is then a popcount of eight bits,
+and the whole proof passes. The miter puts the design and a copy with
+``lane_valid[2]`` taken as 1 in ``coming_payload`` side by side, compares
+every register that is used, and checks the ports. Its induction needed two
+more facts, that a beat past the first has its predecessor in the centre
+stage, and that a stale lane in the held stage comes from a cycle without
+dispatch. With the sender invariants asserted as well, it proved once in
+971 s and ran out of the 20-minute limit when run again with the same model,
+so the miter in ``tb`` takes them as proved from ``tb/psend_coming.sby``.
+That is sound because both proofs read the same RTL under the same lane
+rules, and every state the miter reaches is one the sender proof covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 16 40
+
+   * - run
+     - time
+     - result
+   * - ``psend_coming``, all invariants asserted, no helpers
+     - 1200 s
+     - stopped at the limit
+   * - ``psend_coming``, count bounds assumed
+     - 97 s
+     - other invariants proved
+   * - ``psend_coming``, popcount of the queued entries
+     - 300 s
+     - stopped at the limit
+   * - ``psend_coming``, entries kept from starts and pops, bounds assumed
+     - 240 s
+     - stopped at the limit
+   * - the same, other invariants assumed, lemmas asserted
+     - 9 s
+     - passed
+   * - ``tb/psend_coming.sby``
+     - 345, 380, 442 s; 895 s
+     - proved (k-induction, depth 1), three runs, and once more from the
+       repository's copy beside a second solver run
+   * - miter with the sender invariants asserted
+     - 971 s, 1201 s
+     - proved, then stopped at the limit on a second run
+   * - ``tb/psend_coming_miter.sby``, sender invariants assumed
+     - 90, 64 s; 61 s
+     - proved (k-induction, depth 1)
+   * - ``psend_coming``, queue bound lowered to 7, bounded
+     - 32 s
+     - fails in step 5 with eight deliveries queued
+   * - miter without the zero-length rule, ports only, bounded
+     - 13 s
+     - fails in step 5 on ``send_ready``
+
+The proof summaries::
+
+    tb/psend_coming.sby
+    engine_0 (smtbmc yices) returned pass for basecase
+    engine_0 (smtbmc yices) returned pass for induction
+    successful proof by k-induction.
+    DONE (PASS, rc=0)
+    tb/psend_coming_miter.sby
+    engine_0 (smtbmc yices) returned pass for basecase
+    engine_0 (smtbmc yices) returned pass for induction
+    successful proof by k-induction.
+    DONE (PASS, rc=0)
+
+The control without the zero-length rule shows why that rule is needed. Two
+dispatches of two lanes follow one of three, and lane 2 keeps its 32-byte
+length. In step 4 the design's sum is 9 (queue 6, lane counts 2 and 1) and the
+mutant's 11. All runs used one core under ``nice -n 19`` with a 4 GB limit,
+on a machine shared with a routing run. The bench was not changed, because no
+input sequence at the ports shows the mutant.
 
 Survivors before and after
 --------------------------
@@ -136,9 +205,9 @@ fails, and this draw ran with three jobs instead of two::
      - final after
    * - ``ctd_psend`` coming count, stale lane 2
      - 1
-     - 1, survives, argued unobservable, not proved
+     - 1, survives, proved unobservable
      - 2
-     - 2, survives, argued unobservable, not proved
+     - 2, survives, proved unobservable
    * - ``ctd_alloc`` bypass reservation bit 1
      - 23
      - caught (``payload_delay``)
@@ -178,13 +247,22 @@ shared with a layout run (``window`` 3.7 s, ``payload_delay`` 1.4 s, against
 Unchecked
 ---------
 
-The coming-count mutant is not proved unobservable, the duplicate entry of the
-bounded check is not explained, and the hand-built copy of that mutant was not
-run through the bench again. The held-entries case reaches its state through
-fixed timing, the store read of cycle 6 and one entry freed every three cycles,
-as the specification states them. Its guard fails the run if no gap meets two
-free entries, but a design change that moved the store read while keeping the
-bench's count at six would go unnoticed. The final drop's case runs at
+The held-entries case reaches its state through fixed timing, the store read
+of cycle 6 and one entry freed every three cycles, as the specification states
+them. Its guard fails the run if no gap meets two free entries, but a design
+change that moved the store read while keeping the bench's count at six would
+go unnoticed. The final drop's case runs at
 threshold 0 and was checked against the mutant only there. The hand-built
 mutants ran on RTL with ``-O0`` builds of our own, not through the sign-off
 tool's netlist mutants, which the sign-off draw covers.
+
+The coming-count proofs rest on lane rules of the allocator and the cluster
+choice, assumed and not proved. Two of them are not stated by the
+specification: only a batch with a payload is marked or ends its group, and a
+lane without a batch in a dispatched cycle has a length of zero. The proofs
+read the base RTL with ``LANES`` 3 and the west edge only. In the final
+drop's sources from ``make final-src``, ``ctd_psend.sv`` is the same file, the
+allocator gains only an output for the choice, and the proofs leave the
+clusters free, but the proofs were not run on those sources. The sign-off draw was not run again, and it still
+counts the mutant as a survivor. The hand-built mutant was not run through the
+bench again.
