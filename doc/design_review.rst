@@ -369,3 +369,15 @@ sign-off run of its rebuild.
        that keeps it fails sign-off.
      - Run records: frozen-outline base, rebuild and sign-off; long wires
        bounded at global route.
+   * - C11
+     - A header's ``task_count`` field has 23 bits, but the allocator keeps a
+       group's batch count in 18. A count of 8,388,577 or more wraps it to
+       zero, so the group gets no batch, and nothing flags the header. The
+       interface allows counts up to 4,194,304 only, and the intake does not
+       check the limit.
+     - minor
+     - Open. The behaviour is now stated in the Capim-TD interface, under
+       Export link. The base RTL is frozen, and the final drop adds no range
+       check either.
+     - Found by reading ``ctd_alloc`` while its lane rules were proved; no
+       bench run drives such a count.

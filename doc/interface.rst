@@ -151,6 +151,12 @@ of the second beat otherwise. A ``payload_bytes`` value above 32 is taken as
 32, sets ``STATUS.BAD_LENGTH`` and counts in ``RESULT_ERRORS``. The result is
 still used.
 
+A ``task_count`` above 4,194,304 is outside the export fabric's contract and
+is not checked. Counts up to 8,388,576 are still cut into the right number of
+batches, but a count of 8,388,577 or more wraps the allocator's 18-bit batch
+count to zero, so the group gets no batch. No status bit or error counter
+reports it.
+
 Results arrive out of order. The export fabric must keep to one rule: it
 delivers no result more than 255 sequence numbers ahead of the oldest result
 of the current draw stream that it has not delivered yet. The block holds the

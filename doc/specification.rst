@@ -204,6 +204,16 @@ Payload delivery
     and closes when the group's last batch has passed, when no batch of it came in
     the last cycle, or when all eight ports are in it.
 
+    The marking stage hands every lane of a dispatch to both senders, with the
+    batch's mark, group end, payload buffer entry and payload length. Only a
+    batch with a payload is marked or ends its group for the senders. A group
+    without a payload has no delivery to close and no entry to free, so its last
+    batch leaves ``lane_last`` low. While a dispatch is in the marking stage, a
+    lane without a batch has a length of zero, because the cutter clears every
+    lane that it does not fill. In other cycles the lanes keep the values of the
+    last dispatch, so a sender takes a lane only while its ``lane_valid`` is
+    set.
+
     Each payload buffer entry has a valid bit per export payload beat. The sender
     sends a payload beat only when the export beats that hold its bits have
     arrived. This matters for the idle bypass, where a group's batches can reach
@@ -837,5 +847,5 @@ Verification
 ------------
 
 The reference model and the testbench come from this page and the interface
-document. The results are recorded once measured. The bench runs, the two formal proofs and the
+document. The results are recorded once measured. The bench runs, the formal proofs and the
 mutants that survive are described in Capim-TD verification.

@@ -144,10 +144,11 @@ Formal proofs
 -------------
 
 The proofs use SymbiYosys with the ``read_slang`` front end, bind a property
-module into the unit and start from registers at zero. They read the base RTL,
-and the final drop leaves ``ctd_ring`` and ``ctd_psend`` as they are. Each is
-run from the project's root (``sby -f -d build/formal/NAME tb/NAME.sby``) and
-is not part of CI.
+module into the unit and start from registers at zero. They read the base RTL.
+The final drop leaves ``ctd_ring`` and ``ctd_psend`` as they are and adds only
+the ``batch_count_m1`` output to ``ctd_alloc``. Each proof is run from the
+project's root (``sby -f -d build/formal/NAME tb/NAME.sby``) and is not part
+of CI.
 
 .. list-table::
    :header-rows: 1
@@ -181,6 +182,14 @@ is not part of CI.
        first cycle is a core reset, and the invariants of the sender proof
        are taken as proved.
      - k-induction, depth 1, proved in 64 to 90 s
+   * - ``tb/alloc_lanes.sby``, ``tb/alloc_lanes_props.sv``
+     - ``ctd_alloc`` marks and ends only lanes with a length, and while any lane
+       is valid, a lane that is not has a length of zero. Both slots of the
+       batch queue hold a zero length on every lane without a batch, which the
+       induction needs. Of the choice, the proof assumes that it dispatches
+       only a cycle with a batch and that ``lane_valid`` is either zero or the
+       ``batch_valid`` of a dispatch in the cycle before.
+     - k-induction, depth 1, proved in 7 s
 
 The sender proofs leave the lanes free except for rules of the allocator and
 the cluster choice, assumed in every cycle outside reset:
@@ -205,9 +214,16 @@ the cluster choice, assumed in every cycle outside reset:
    * - A group marks each cluster once.
      - Capim-TD specification, Normal operation
    * - Only a batch with a payload is marked or ends its group for the senders.
-     - not stated (``lane_marked`` and ``lane_last`` in ``ctd_alloc``)
+     - Capim-TD specification, Payload delivery under Protocol decisions
    * - In a cycle with a dispatch, a lane without a batch has a length of zero.
-     - not stated (the cutter in ``ctd_alloc`` clears an unused lane)
+     - Capim-TD specification, Payload delivery under Protocol decisions
+
+The last two rules are proved on ``ctd_alloc`` by ``tb/alloc_lanes.sby``. Its
+two facts about the choice are how ``ctd_place`` forms ``dispatch`` and loads
+``lane_valid``, but they are not proved with ``ctd_place`` itself. The first
+four rules are not checked on the design. On ``ctd_alloc`` alone they would
+need the senders' busy entries, the choice's distinct clusters and invariants
+over the window, the batch queue and the payload buffer.
 
 The queue proof needs a copy of the entries with a delivery to read, kept
 from the sender's own starts and pops, so that the queue count is a count of
@@ -219,6 +235,10 @@ invariants asserted instead of assumed, the miter proved once in 971 s and ran
 out of a 20-minute limit on a second run, so it takes them from the sender
 proof, which reads the same RTL under the same lane rules.
 
+The allocator proof and both sender proofs also pass on the final drop's
+sources from ``make final-src``, run through copies of the scripts that read
+its ``rtl`` files. They took 7 s, 413 s and 56 s.
+
 Each proof was seen to fail on a property that does not hold. With the second
 condition of the first proof taken over every pair of positions, PDR finds the
 ordinary wrap of the pointer in 4 steps. Without the row compare, the second
@@ -228,7 +248,12 @@ check queues eight deliveries in step 5. Without the rule that a lane without
 a batch has no length, a bounded check of the miter's port comparisons finds
 ``send_ready`` apart in step 5, after two dispatches of two lanes with a
 32-byte lane 2 left from the dispatch before (queue count 6, lane counts 2 and
-1, which the mutant counts as 3 and 2).
+1, which the mutant counts as 3 and 2). A copy of ``ctd_alloc`` whose batch
+queue writes only the lanes with a batch fails the allocator proof's queue
+lemma in step 5 of a bounded check. Without the lemma it fails the zero-length
+rule in step 6, where a one-lane dispatch shows lane 1 with a 32-byte length
+left from an earlier cut. With ``lane_last`` not gated by ``has_payload``, a
+group ends on a batch without a payload in step 4.
 
 Mutants
 -------
@@ -267,10 +292,11 @@ with the final drop's in parentheses.
     proves that the mutant copy shows the same ports as the design. The same
     term also picks the read address for an empty queue, which the miter
     shows is used only when a lane of this edge was dispatched, and then both
-    copies pick the same lane. Both proofs rest on the lane rules above, two
-    of which the specification does not state. With those rules no input
-    sequence at the ports shows the mutant, so no bench change can catch it.
-    It stays.
+    copies pick the same lane. Both proofs rest on the lane rules above. The
+    two that come from the allocator's marking stage and cutter are proved on
+    ``ctd_alloc``, and the other four are stated by the specification but not
+    checked on the design. With those rules no input sequence at the ports
+    shows the mutant, so no bench change can catch it. It stays.
 
 2: ``u_place.ahead[120]`` stuck at 1 in ``a[p - 1] && b[m - p]``
     Bit 120 is ``ahead[4][23][0]``, and the term is the one that makes

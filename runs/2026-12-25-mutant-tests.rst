@@ -126,14 +126,13 @@ rules, and every state the miter reaches is one the sender proof covers.
      - 9 s
      - passed
    * - ``tb/psend_coming.sby``
-     - 345, 380, 442 s; 895 s
-     - proved (k-induction, depth 1), three runs, and once more from the
-       repository's copy beside a second solver run
+     - 345, 380, 442 s
+     - proved (k-induction, depth 1), three runs
    * - miter with the sender invariants asserted
      - 971 s, 1201 s
      - proved, then stopped at the limit on a second run
    * - ``tb/psend_coming_miter.sby``, sender invariants assumed
-     - 90, 64 s; 61 s
+     - 90, 64 s
      - proved (k-induction, depth 1)
    * - ``psend_coming``, queue bound lowered to 7, bounded
      - 32 s
@@ -141,6 +140,27 @@ rules, and every state the miter reaches is one the sender proof covers.
    * - miter without the zero-length rule, ports only, bounded
      - 13 s
      - fails in step 5 on ``send_ready``
+   * - ``tb/alloc_lanes.sby``
+     - 7 s
+     - proved (k-induction, depth 1)
+   * - ``alloc_lanes``, queue writes only lanes with a batch, bounded
+     - 10 s
+     - fails in step 5 on the queue lemma
+   * - the same without the queue lemma, bounded
+     - 11 s
+     - fails in step 6 on the zero-length rule
+   * - ``alloc_lanes``, ``lane_last`` without ``has_payload``, bounded
+     - 9 s
+     - fails in step 4 on the first rule
+   * - final drop, ``tb/alloc_lanes.sby``
+     - 8 s
+     - proved (k-induction, depth 1)
+   * - final drop, ``tb/psend_coming.sby``
+     - 413 s
+     - proved (k-induction, depth 1)
+   * - final drop, ``tb/psend_coming_miter.sby``
+     - 56 s
+     - proved (k-induction, depth 1)
 
 The proof summaries::
 
@@ -154,12 +174,50 @@ The proof summaries::
     engine_0 (smtbmc yices) returned pass for induction
     successful proof by k-induction.
     DONE (PASS, rc=0)
+    tb/alloc_lanes.sby
+    engine_0 (smtbmc yices) returned pass for basecase
+    engine_0 (smtbmc yices) returned pass for induction
+    successful proof by k-induction.
+    DONE (PASS, rc=0)
 
 The control without the zero-length rule shows why that rule is needed. Two
 dispatches of two lanes follow one of three, and lane 2 keeps its 32-byte
 length. In step 4 the design's sum is 9 (queue 6, lane counts 2 and 1) and the
-mutant's 11. All runs used one core under ``nice -n 19`` with a 4 GB limit,
-on a machine shared with a routing run. The bench was not changed, because no
+mutant's 11.
+
+Two of the lane rules were until now only what the allocator happens to do.
+Both come from its marking stage and its cutter, and the specification now
+states them under payload delivery. ``lane_marked`` and ``lane_last`` are
+gated by ``has_payload``, a nonzero length of the batch in the marking stage,
+so a batch without a payload is neither marked nor the end of its group for
+the senders. The cutter starts every lane at zero and fills only the lanes
+that a window entry owns, the batch queue stores all lanes with their valid
+bits, and a dispatch loads the queue head into the marking stage. A lane
+without a batch therefore reaches the senders with a length of zero in the
+cycle after its dispatch, and in later cycles without a dispatch it keeps its
+old length, which is the stale lane 2 that the mutant counts.
+``tb/alloc_lanes.sby`` proves both rules on ``ctd_alloc``. It takes two facts
+of the choice as assumptions, that a dispatch needs a valid batch and that
+``lane_valid`` is zero or the dispatched ``batch_valid`` of the cycle before,
+and its induction needed one lemma, that both queue slots hold a zero length
+on a lane without a batch. A copy of the allocator whose queue writes only the
+lanes with a batch keeps a 32-byte length on lane 1 and shows it in a one-lane
+dispatch, and a copy with ``lane_last`` not gated by ``has_payload`` ends a
+group on a batch without a payload. Both fail::
+
+    queue writes only lanes with a batch
+    failed assertion ctd_alloc._witness_.check_2055 at alloc_lanes_props.sv:39.9-39.66 step 5
+    the same without the queue lemma
+    failed assertion ctd_alloc._witness_.check_2041 at alloc_lanes_props.sv:35.7-35.82 step 6
+    lane_last without has_payload
+    failed assertion ctd_alloc._witness_.check_2003 at alloc_lanes_props.sv:34.7-34.82 step 4
+
+We then ran the allocator proof and both sender proofs on the final drop's
+sources from ``make final-src`` on be8d789 with this change, through copies of
+the three scripts whose files point into ``build/final/src/rtl``. All three
+ended with the same summary lines as on the base. The copies are not in the
+repository. All runs used one core under ``nice -n 19`` with a 4 GB limit, on
+a machine shared with a routing run. The bench was not changed, because no
 input sequence at the ports shows the mutant.
 
 Survivors before and after
@@ -256,13 +314,23 @@ threshold 0 and was checked against the mutant only there. The hand-built
 mutants ran on RTL with ``-O0`` builds of our own, not through the sign-off
 tool's netlist mutants, which the sign-off draw covers.
 
-The coming-count proofs rest on lane rules of the allocator and the cluster
-choice, assumed and not proved. Two of them are not stated by the
-specification: only a batch with a payload is marked or ends its group, and a
-lane without a batch in a dispatched cycle has a length of zero. The proofs
-read the base RTL with ``LANES`` 3 and the west edge only. In the final
-drop's sources from ``make final-src``, ``ctd_psend.sv`` is the same file, the
-allocator gains only an output for the choice, and the proofs leave the
-clusters free, but the proofs were not run on those sources. The sign-off draw was not run again, and it still
-counts the mutant as a survivor. The hand-built mutant was not run through the
-bench again.
+The coming-count proofs rest on six lane rules of the allocator and the
+cluster choice. The two that the specification did not state are now stated
+there and proved on ``ctd_alloc``, with two facts of the choice about
+``dispatch`` and ``lane_valid`` taken as assumptions and not proved with
+``ctd_place``. The other four are stated by the specification but are not
+checked on the design. A bounded check of the first, third and fourth on
+``ctd_alloc`` alone, with the group stream held to what the ring drives (lanes
+filled from lane 0, a bypass alone and only when ready, at most 4,194,304
+tasks) and the allocator's own assertions taken as assumptions, passed 10
+cycles from reset and did not finish the eleventh within the 20-minute limit.
+It is not in the repository. We did not add the four rules to the bench
+either, because it checks only at the ports and also runs on the netlists,
+where the allocator's lane signals have no names to refer to.
+
+The proofs use ``LANES`` 3, and the sender proofs the west edge only. They
+pass on the final drop's sources as on the base's. The sign-off draw was not
+run again, and it still counts the mutant as a survivor. The hand-built mutant
+was not run through the bench again. The allocator proof starts from registers
+at zero, as the others do, so it says nothing of batch queue slots left from
+power-up, which are written before they are read.
