@@ -310,10 +310,12 @@ sign-off run of its rebuild.
        10, 47.8 GB on 14, which routes the base in 2 h 32 min against 3 h 16
        min), so this stays open: the machine holds one detailed route at a
        time, with 14 to 17 GB of it in swap. With the wire bound of C10 the
-       first iteration took 80 min instead of 35 (peak 47.5 GB), for a cause
-       not yet found.
+       route of the base ran alone and CPU-bound for 5 h 6 min, each
+       iteration about twice as long as before (first iteration 64 min
+       against 35), peak 47.8 GB, for a cause not yet found.
      - Run records: base in the frozen outline, detailed routing; base closed
-       in the frozen outline; long wires bounded at global route.
+       in the frozen outline; long wires bounded at global route; base with
+       long wires bounded, detailed route, ECO and own checks.
    * - C7
      - The README showed the first pass after global routing, and most of its
        figures were the first pass's.
@@ -357,7 +359,9 @@ sign-off run of its rebuild.
        left it under the limit on estimates. The ECO's slew step made the
        driver SLVT (392.2 to 343.6 ps), and no same-layout flavour does more.
      - serious
-     - Open until a route of the new flow is extracted. The global-route
+     - Open until sign-off reads the new flow's route. On the base's route
+       of that flow, the flow's own extraction finds no pin over its slew,
+       capacitance or fanout limit (14 slew pins before). The global-route
        stage now bounds signal wires at 90 um on placement parasitics before
        the first global route, and repairs slew and capacitance with margins
        of 30% and 20% (15% and 10% before), again after setup repair. On the
@@ -368,7 +372,8 @@ sign-off run of its rebuild.
        first iteration. signoff/pending holds no row for this miss, so a route
        that keeps it fails sign-off.
      - Run records: frozen-outline base, rebuild and sign-off; long wires
-       bounded at global route.
+       bounded at global route; base with long wires bounded, detailed route,
+       ECO and own checks.
    * - C11
      - A header's ``task_count`` field has 23 bits, but the allocator keeps a
        group's batch count in 18. A count of 8,388,577 or more wraps it to

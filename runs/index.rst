@@ -197,3 +197,21 @@ stage says otherwise. Overflow and DRC are given once routing has run.
      -
      -
      - base 27 of 30 and 20 of 20, final drop 28 of 30 and 20 of 20
+   * - coming-count proofs and allocator lane rules (record: mutant tests)
+     - 5d7e691, and the final drop's patch
+     - formal proofs, k-induction
+     - not timed
+     -
+     -
+     -
+     -
+     - three proofs pass on both revisions; the coming-count survivor is unobservable
+   * - base with long wires bounded, routed and repaired (record: base with long wires bounded, detailed route, ECO and own checks)
+     - 5d7e691
+     - detailed route, ECO on the flow's extraction, flow of 3fe444e
+     - +14.4 (flow's extraction)
+     - 0
+     - +1.6
+     - none
+     - router clean in 5 h 6 min, 0 antenna violations, no slew, capacitance or fanout pin on the flow's extraction; sign-off not run
+     - 27,169 um2 with macros, 53.5%; the ECO swapped 22 cells (16 to RVT, 6 to SLVT)

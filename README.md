@@ -8,7 +8,7 @@ compute clusters. Completions come back out of order and leave for the raster
 front end in batch order. The block is `capim_td`, one flat level in ASAP7 at
 937.5 MHz with 16 SRAM macros, built with our own Yosys and OpenROAD scripts.
 
-![base rebuilt in the frozen outline, after detailed routing and the ECO, signal wires and fill left out](runs/base-rebuild-routed.png)
+![base in the frozen outline with long wires bounded, after detailed routing and the ECO, signal wires and fill left out](runs/base-newflow-routed.png)
 
 The design is not signed off. This revision is the base (round-robin cluster
 choice), built from the RTL frozen at commit 5d7e691 in the outline that is fixed
@@ -27,11 +27,13 @@ function, equivalence, the rtl check, gate-level simulation, DRC, LVS, IR drop
 The flow now fixes that miss ahead of routing (runs/, long wires bounded at
 global route; flow of commit 3fe444e): every signal wire is bounded at 90 um
 before the first global route, and slew and capacitance are repaired with margins
-of 30% and 20%. The base rebuilt with it from a clean clone ends global route at
--7.9 ps setup on estimates (-2.4 before), +5.0 ps hold, no overflow and 53%
-utilization. Its detailed route was stopped in its second iteration, so this flow
-has no routed, extracted or signed-off base yet, and signoff/pending is empty: a
-route that keeps the miss fails sign-off.
+of 30% and 20%. The base built with it in a clean clone routed clean in 5 h 6 min
+(twice the earlier route's time, design review C6), and on the flow's own
+extraction it has no slew, capacitance or fanout pin over its limit, setup
++14.4 ps at SS and, after a 22-cell ECO, hold +1.6 ps at FF (runs/, base with
+long wires bounded, detailed route, ECO and own checks). The own checks pass on
+it (53.5% utilization). Its sign-off run has not been made yet, so C10 stays
+open until sign-off's extraction confirms it, and signoff/pending is empty.
 
 The final drop (occupancy-weighted cluster choice) is specified, reviewed
 (design review rows F1 to F8) and written as patches in eco/ that
@@ -54,7 +56,7 @@ revision has been signed off yet. Release 1.0 has not been made.
 | final drop: coverage, mutants | as for the base | 99.87% and 99.81% (commit ea824ac); 28 of 30 and 20 of 20 (bench of commit 1a3e5c6) | `signoff run -D variant=final --only coverage,mutants` |
 | synthesized cells | at most 144,000 logic cells | 124,048 with buffers, 22,966 flops | synthesis, frozen outline, commit 2917f57 |
 | die area | 52,700 to 52,800 um2 | 52,785.8 um2 | floorplan, frozen outline, commit 897e472 |
-| utilization, routed | about 52% for the base | 53.0% (`make utilization`, fill and decap out) | rebuild, routed, commit 79c1582 |
+| utilization, routed | about 52% for the base | 53.5% (`make utilization`, fill and decap out); 53.0% before the wire bound | routed base, flow of 3fe444e; rebuild, commit 79c1582 |
 | rtl check, registers proved | all | all pass (6 of 6 items) on the routed rebuild; 23,511 of 23,511 and 2,036 bank inputs of 2,036 on the placed database | rebuild, `signoff run`, commit 79c1582; placed, commit 06c0476 |
 | equivalence and gate-level simulation of the routed netlist | all | equiv 6 of 6, gatesim 24 of 24 items | rebuild, `signoff run`, commit 79c1582 |
 | scan stitches keep every logic source | none moved | 0 of 256,786 and 0 of 257,475 data inputs (17 moved on the routed pass before the fix) | rebuild, `make logic-sources`, commit 79c1582 |
@@ -62,6 +64,7 @@ revision has been signed off yet. Release 1.0 has not been made.
 | same, flow before the wire bound | | base -2.4 ps (TNS -2.5 ps), hold +5.0 ps; final drop -26.3 ps, 56% | rebuild, global route, commit 633dce9 |
 | setup at SS, hold at FF, extracted | no miss | +5.2 ps, +1.2 ps (slack 36 of 36 items) | rebuild, `signoff run`, commit 79c1582 |
 | same, before the post-route ECO | | +3.5 ps, -5.0 ps, 14 slew pins | rebuild, eco stage's extraction |
+| setup at SS, hold at FF, flow's extraction, flow with the wire bound | no miss | +14.4 ps, +1.6 ps after the ECO (-3.9 ps before it); no slew, capacitance or fanout pin over its limit | routed base, eco stage, flow of 3fe444e |
 | slew and capacitance | no miss | 1 pin over the slew limit at SS: `_202601_/B`, 343.6 ps against 320 (design review C10) | rebuild, `signoff run` (electrical 11 of 13 items), commit 79c1582 |
 | SLVT share | at most 28% of instances | 0.02% (31 SLVT and 19 RVT of 138,580 cells) | rebuild, routed, `make vt-mix`, commit 79c1582 |
 | port registers from the mean clock arrival | within 53.3 ps at every corner | 22.7 ps (SS), 15.2 ps (FF); insertion delay at the registers 492.7 ps mean (SS), 287.2 ps (FF) | rebuild, routed, `make clock-skew`, commit 79c1582 |
@@ -69,7 +72,7 @@ revision has been signed off yet. Release 1.0 has not been made.
 | no control output unknown after reset | none | none: 37 one-bit outputs free of X over 485 cycles | rebuild, routed, `make xcheck`, commit 79c1582 |
 | DRC and LVS | clean | drc 3 of 3 items, lvs 7 of 7 | rebuild, `signoff run`, commit 79c1582 |
 | static IR drop | at most 2% per rail | 1.72% VDD, 1.68% VSS at the 845 bump feed points | rebuild, `signoff run`, commit 79c1582 |
-| detailed routing | clean, in memory | 0 violations in 2 h 32 min on 14 threads; peak 47.8 GB on a 47 GB machine (design review C6). With the flow of 3fe444e, the first iteration took 80 min (47,375 violations, peak 47.5 GB) and the route was stopped in the second | rebuild, drt stage, commit 79c1582; clean clone, flow of 3fe444e |
+| detailed routing | clean, in memory | 0 violations in 2 h 32 min on 14 threads; peak 47.8 GB on a 47 GB machine (design review C6). With the flow of 3fe444e, 0 violations in 5 h 6 min alone on the machine, peak 47.8 GB | rebuild, drt stage, commit 79c1582; clean clone, flow of 3fe444e |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 groups passed (routing, clocks, constraints and goals included), electrical failed on the one slew pin above; power 158.8 mW. Not run on the flow of 3fe444e, whose route was stopped | rebuild, `signoff run --record`, commit 79c1582 |
 | protocol models | no error | both pass | `make model` |
 
