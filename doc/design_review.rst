@@ -312,10 +312,16 @@ sign-off run of its rebuild.
        time, with 14 to 17 GB of it in swap. With the wire bound of C10 the
        route of the base ran alone and CPU-bound for 5 h 6 min, each
        iteration about twice as long as before (first iteration 64 min
-       against 35), peak 47.8 GB, for a cause not yet found.
+       against 35), peak 47.8 GB. A probe on one day of both global routes,
+       with the bound and without it, reached 10% and 20% of the first
+       iteration at the same times (2 min 39 s and 5 min 01 s without, 2 min
+       38 s and 5 min 04 s in the full route with it), so the bound is not the
+       cause; the machine routed slower than on the rebuild's day, for a
+       reason not found. Routes are planned at five hours.
      - Run records: base in the frozen outline, detailed routing; base closed
        in the frozen outline; long wires bounded at global route; base with
-       long wires bounded, detailed route, ECO and own checks.
+       long wires bounded, detailed route, ECO and own checks; base with long
+       wires bounded, sign-off run, hand-off views and router probe.
    * - C7
      - The README showed the first pass after global routing, and most of its
        figures were the first pass's.
@@ -359,21 +365,21 @@ sign-off run of its rebuild.
        left it under the limit on estimates. The ECO's slew step made the
        driver SLVT (392.2 to 343.6 ps), and no same-layout flavour does more.
      - serious
-     - Open until sign-off reads the new flow's route. On the base's route
-       of that flow, the flow's own extraction finds no pin over its slew,
-       capacitance or fanout limit (14 slew pins before). The global-route
-       stage now bounds signal wires at 90 um on placement parasitics before
-       the first global route, and repairs slew and capacitance with margins
-       of 30% and 20% (15% and 10% before), again after setup repair. On the
-       base this bound 1,165 long wires with 2,384 buffers. The post-route
-       stage (``make route_fix``) stays outside the chain to GDS, because its
-       router stopped on an untouched scan-enable pin (DRT-1231) and, with that
-       net routed again too, reported 2,492 violations half-way through its
-       first iteration. signoff/pending holds no row for this miss, so a route
-       that keeps it fails sign-off.
+     - Closed by sign-off's own extraction of the new flow's route: electrical
+       13 of 13 items, no pin over a limit, worst slew 303 ps at SS against
+       320 ps. The global-route stage bounds signal wires at 90 um on
+       placement parasitics before the first global route, and repairs slew
+       and capacitance with margins of 30% and 20% (15% and 10% before), again
+       after setup repair. On the base this bound 1,165 long wires with 2,384
+       buffers. The post-route stage (``make route_fix``) stays outside the
+       chain to GDS, because its router stopped on an untouched scan-enable
+       pin (DRT-1231) and, with that net routed again too, reported 2,492
+       violations half-way through its first iteration; the flow no longer
+       needs it on the base.
      - Run records: frozen-outline base, rebuild and sign-off; long wires
        bounded at global route; base with long wires bounded, detailed route,
-       ECO and own checks.
+       ECO and own checks; base with long wires bounded, sign-off run, hand-off
+       views and router probe.
    * - C11
      - A header's ``task_count`` field has 23 bits, but the allocator keeps a
        group's batch count in 18. A count of 8,388,577 or more wraps it to
@@ -386,3 +392,15 @@ sign-off run of its rebuild.
        check either.
      - Found by reading ``ctd_alloc`` while its lane rules were proved; no
        bench run drives such a count.
+   * - C12
+     - The full sign-off run of the routed base (flow of 3fe444e) ended SIGNOFF
+       FAIL on its timing audit alone: the audit's OpenROAD session had not
+       finished after 60 minutes in either mode, so the sdc, exceptions,
+       clocks and constrained groups failed with no figure. Every other
+       group passed.
+     - serious
+     - Open until a full run passes. The configuration sets ``patience = 6``,
+       sign-off's remedy for a large design (two hours a tool), and a full
+       run takes about four and a half hours with it.
+     - Run record: base with long wires bounded, sign-off run, hand-off views
+       and router probe.

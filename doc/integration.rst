@@ -45,10 +45,13 @@ on them.
 
 The clock tree of each clock is built inside the block from its pin. The tree
 keeps the port registers on both long edges within 5% of the period (53.3 ps) of
-the mean clock arrival, and the second pass measured 29.4 ps at SS and 27.1 ps at
-FF (run record: Second pass of the base). The block's Liberty views will carry
-the insertion delay from ``clk`` to the registers, and its figure for the frozen
-outline will come from that revision's sign-off run.
+the mean clock arrival. On the routed base with long wires bounded, ``make
+clock-skew`` measured 22.7 ps at SS and 15.2 ps at FF, with the clock reaching
+the registers 492.6 ps after the ``clk`` pin on average at SS (444.8 to
+535.9 ps) and 287.2 ps at FF (254.1 to 316.9 ps); ``pclk`` reaches its 68
+registers 155.9 ps (SS) and 91.0 ps (FF) after its pin (run record: base with
+long wires bounded, detailed route, ECO and own checks). The block's Liberty
+views carry the insertion delay from ``clk`` to the registers.
 
 Resets
 ------
@@ -242,12 +245,13 @@ points as ideal sources. The drop in the package and in the GPU's distribution
 down to the bumps is outside this figure and must be budgeted by the chip. The
 figure holds only for a supply that reaches the straps at these bump sites. A
 connection that lands elsewhere, or on fewer bumps, needs the drop computed
-again. In the frozen outline the base's rebuild drops 1.72% on VDD and 1.68% on
-VSS by sign-off's ir check with the 845 feed points per rail (run record:
-Base in the frozen outline: rebuild, ECO and sign-off). The hand-off's own
-report of the same database, at the flow's default activity rather than the
-workload's power, reads 2.07% on VDD and 1.98% on VSS, so the margin to the
-limit rests on the workload's activity.
+again. The routed base with long wires bounded drops 1.72% on VDD (12.0 mV) and
+1.68% on VSS by sign-off's ir check with the 845 feed points per rail (run
+record: base with long wires bounded, sign-off run, hand-off views and router
+probe). The hand-off's own report of the same database, at the flow's default
+activity rather than the workload's power, reads 2.15% on VDD and 2.20% on VSS,
+over the limit, so the margin rests on the workload's activity: a GPU workload
+that keeps the block busier than the bench's needs the drop computed again.
 
 Scan
 ----
@@ -256,9 +260,13 @@ Scan is full, with 16 chains. Chains 0 to 14 shift in ``core_clk`` and chain 15
 in ``apb_clk``, and no chain crosses a clock domain. The scan pins are on the
 south edge, east of the raster pins (``scan_en``, ``scan_in[15:0]`` and
 ``scan_out[15:0]``). Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The
-chains invert, because the kit's scan flip-flop has only an inverted output. The
-longest chain held 1,516 flip-flops in the second pass (run record: Second pass
-of the base).
+kit's scan flip-flop has only an inverted output, so a chain of odd length
+inverts and one of even length does not. On the routed base the chains hold
+22,966 flip-flops: chains 1, 3, 5, 7, 9, 11, 13 and 14 have 1,527 and invert,
+chains 0, 2, 4, 6, 8, 10 and 12 have 1,526 and chain 15 has 68, and these do
+not (``make scan-flush``, run record: base with long wires bounded, detailed
+route, ECO and own checks). The chain lengths follow the layout, so the test
+program takes them from the revision's own scan-flush report.
 
 .. list-table::
    :header-rows: 1
@@ -346,15 +354,19 @@ flow's own analysis at default activity. The figures that count against the
 limits are sign-off's, from its own extraction and workload power, under
 ``build/signoff/<variant>/`` (``timing/``, ``ir/`` and ``parasitics/``).
 
-No revision is signed off yet. The base's rebuild in the frozen outline is
-routed and its sign-off run passed timing on extracted parasitics (setup
-+5.2 ps at SS, hold +1.2 ps at FF), DRC, LVS and IR drop, with one pin over the
-slew limit still open (run record: Base in the frozen outline: rebuild, ECO and
-sign-off). Its clock reaches the registers 492.7 ps after the ``clk`` port on
-average at SS (444.8 to 535.9 ps) and 287.2 ps at FF (254.1 to 316.9 ps), from
-``make clock-skew``. ``make handoff`` has written every view above from that
-database; they are not delivered until the revision is signed off. The flow's
-own hold report in shift mode at FF reads -0.4 ps on one port input
-(``cmp15_valid`` to ``g_cmpin[15].u_cmpin.input_valid``), where sign-off's
-timing reads +1.2 ps as the worst hold in that mode. The final drop's views
-will come from its own layout, which starts from the closed base.
+No revision is signed off yet. The base with long wires bounded (flow of commit
+3fe444e) is routed clean, and its full sign-off run passed every group but the
+timing audit, which did not finish in its time-out (design review C12): timing
+on extracted parasitics (setup +14.42 ps at SS, hold +1.62 ps at FF, in both
+modes), electrical (no pin over a limit), DRC, LVS, routing and IR drop (run
+record: base with long wires bounded, sign-off run, hand-off views and router
+probe). ``make handoff`` has written every view above from that database; they
+are not delivered until the revision is signed off. Two weaknesses of the views
+are known. The hand-off's own timing report in shift mode at FF reads -0.8 ps
+(TNS -1.5 ps) on three port inputs (``cmp14_data[10]``, ``cmp14_data[11]`` and
+``cmp15_valid``), where sign-off's timing of the same database reads +1.62 ps
+as the worst hold in that mode: the views carry OpenROAD's extraction, sign-off
+uses its own, and the eco stage repairs hold in the functional mode only. The
+hand-off's IR reports read over 2% at the flow's default activity (see Power).
+The final drop's views will come from its own layout, which starts from the
+routed base.

@@ -215,3 +215,12 @@ stage says otherwise. Overflow and DRC are given once routing has run.
      - none
      - router clean in 5 h 6 min, 0 antenna violations, no slew, capacitance or fanout pin on the flow's extraction; sign-off not run
      - 27,169 um2 with macros, 53.5%; the ECO swapped 22 cells (16 to RVT, 6 to SLVT)
+   * - base with long wires bounded, sign-off run (record: base with long wires bounded, sign-off run, hand-off views and router probe)
+     - 5d7e691
+     - full ``signoff run --record`` of the routed base, flow of 3fe444e; hand-off views
+     - +14.42 (sign-off's extraction)
+     - 0
+     - +1.62
+     - none
+     - 0 router violations; drc 3 of 3, lvs 7 of 7, routing 5 of 5, electrical 13 of 13, IR 1.72% and 1.68%; SIGNOFF FAIL on the timing audit's time-out alone (sdc, exceptions, clocks, constrained)
+     - 21,106 um2 of cells, 53.5% with macros

@@ -1,5 +1,8 @@
 include = ["signoff/capim_td.limits.toml", "signoff/capim_td.bumps.toml", "signoff/capim_td.$variant.toml"]
 name = "capim_td-$variant"
+# The timing audit of the routed base ran past 60 minutes in each mode (three times the
+# default time-out), so every tool gets six times its default.
+patience = 6
 
 [vars]
 variant = "base"

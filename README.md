@@ -13,35 +13,26 @@ front end in batch order. The block is `capim_td`, one flat level in ASAP7 at
 The design is not signed off. This revision is the base (round-robin cluster
 choice), built from the RTL frozen at commit 5d7e691 in the outline that is fixed
 for both revisions (die 194.724 by 271.08 um, 52,785.8 um2; specification,
-Outline). It was rebuilt with the fixes of the last sign-off run's two flow faults
-(design review C8, the scan stitch, and C9, the ECO's extraction), and its
-sign-off run of that rebuild (runs/, frozen-outline base, rebuild and sign-off;
-flow of commit 79c1582) passed 27 groups and failed one: the
-electrical check finds one pin over the slew limit at SS, 343.6 ps against 320,
-on a net of 103 um whose driver the ECO had already made SLVT (design review
-C10). Routing passed (5 of 5 items) for the first time on a routed base. Timing
-closed on extracted parasitics (setup +5.2 ps at SS, hold +1.2 ps at FF), and
-function, equivalence, the rtl check, gate-level simulation, DRC, LVS, IR drop
-(1.72% VDD, 1.68% VSS) and the own checks passed.
-
-The flow now fixes that miss ahead of routing (runs/, long wires bounded at
-global route; flow of commit 3fe444e): every signal wire is bounded at 90 um
-before the first global route, and slew and capacitance are repaired with margins
-of 30% and 20%. The base built with it in a clean clone routed clean in 5 h 6 min
-(twice the earlier route's time, design review C6), and on the flow's own
-extraction it has no slew, capacitance or fanout pin over its limit, setup
-+14.4 ps at SS and, after a 22-cell ECO, hold +1.6 ps at FF (runs/, base with
-long wires bounded, detailed route, ECO and own checks). The own checks pass on
-it (53.5% utilization). Its sign-off run has not been made yet, so C10 stays
-open until sign-off's extraction confirms it, and signoff/pending is empty.
+Outline), with the flow of commit 3fe444e, which bounds every signal wire at
+90 um before the first global route. It routed clean in 5 h 6 min on 14 threads
+(design review C6), and its full sign-off run (runs/, base with long wires
+bounded, sign-off run, hand-off views and router probe) passed 24 groups: timing
+on sign-off's extraction (setup +14.42 ps at SS, hold +1.62 ps at FF, both
+modes), electrical with no pin over a limit (closing design review C10),
+routing, DRC, LVS, IR drop (1.72% VDD, 1.68% VSS), gate-level simulation,
+equivalence, the rtl check, function and the goals. It ended SIGNOFF FAIL
+because the timing audit (the sdc, exceptions, clocks and constrained groups)
+did not finish within its 60-minute time-out in either mode (design review
+C12). The configuration now sets `patience = 6`, and the next full run decides
+the base. The own checks pass on the same database (53.5% utilization), and
+`make handoff` wrote every hand-off view from it.
 
 The final drop (occupancy-weighted cluster choice) is specified, reviewed
 (design review rows F1 to F8) and written as patches in eco/ that
 `make final-src` applies to a copy. Its bench, coverage and mutant runs pass on
 the final RTL, and its layout has been built through global routing in the same
-outline with the new flow (57% utilization, setup +3.6 ps and hold +5.0 ps on
-estimates, no overflow, flow of commit 3fe444e); it has not been routed. `make handoff` writes every hand-off view of a routed database, but no
-revision has been signed off yet. Release 1.0 has not been made.
+outline with the same flow (57% utilization, setup +3.6 ps and hold +5.0 ps on
+estimates, no overflow); it has not been routed. Release 1.0 has not been made.
 
 ## Targets and results
 
@@ -57,23 +48,23 @@ revision has been signed off yet. Release 1.0 has not been made.
 | synthesized cells | at most 144,000 logic cells | 124,048 with buffers, 22,966 flops | synthesis, frozen outline, commit 2917f57 |
 | die area | 52,700 to 52,800 um2 | 52,785.8 um2 | floorplan, frozen outline, commit 897e472 |
 | utilization, routed | about 52% for the base | 53.5% (`make utilization`, fill and decap out); 53.0% before the wire bound | routed base, flow of 3fe444e; rebuild, commit 79c1582 |
-| rtl check, registers proved | all | all pass (6 of 6 items) on the routed rebuild; 23,511 of 23,511 and 2,036 bank inputs of 2,036 on the placed database | rebuild, `signoff run`, commit 79c1582; placed, commit 06c0476 |
-| equivalence and gate-level simulation of the routed netlist | all | equiv 6 of 6, gatesim 24 of 24 items | rebuild, `signoff run`, commit 79c1582 |
+| rtl check, registers proved | all | all pass (6 of 6 items) on the routed base (flow of 3fe444e) and on the routed rebuild; 23,511 of 23,511 and 2,036 bank inputs of 2,036 on the placed database | rebuild, `signoff run`, commit 79c1582; placed, commit 06c0476 |
+| equivalence and gate-level simulation of the routed netlist | all | equiv 6 of 6, gatesim 24 of 24 items | routed base, `signoff run`, flow of 3fe444e |
 | scan stitches keep every logic source | none moved | 0 of 256,786 and 0 of 257,475 data inputs (17 moved on the routed pass before the fix) | rebuild, `make logic-sources`, commit 79c1582 |
 | setup at SS after global route, estimated | no miss | base -7.9 ps (TNS -10.0 ps; -50.2 ps before repair), hold +5.0 ps, no overflow, 53%; final drop +3.6 ps, hold +5.0 ps, 57% | global route with long wires bounded, flow of commit 3fe444e |
 | same, flow before the wire bound | | base -2.4 ps (TNS -2.5 ps), hold +5.0 ps; final drop -26.3 ps, 56% | rebuild, global route, commit 633dce9 |
-| setup at SS, hold at FF, extracted | no miss | +5.2 ps, +1.2 ps (slack 36 of 36 items) | rebuild, `signoff run`, commit 79c1582 |
+| setup at SS, hold at FF, extracted | no miss | +14.42 ps, +1.62 ps (slack 36 of 36 items, both modes, SS, TT and FF); the rebuild before the wire bound +5.2 ps, +1.2 ps | routed base, `signoff run`, flow of 3fe444e; rebuild, commit 79c1582 |
 | same, before the post-route ECO | | +3.5 ps, -5.0 ps, 14 slew pins | rebuild, eco stage's extraction |
 | setup at SS, hold at FF, flow's extraction, flow with the wire bound | no miss | +14.4 ps, +1.6 ps after the ECO (-3.9 ps before it); no slew, capacitance or fanout pin over its limit | routed base, eco stage, flow of 3fe444e |
-| slew and capacitance | no miss | 1 pin over the slew limit at SS: `_202601_/B`, 343.6 ps against 320 (design review C10) | rebuild, `signoff run` (electrical 11 of 13 items), commit 79c1582 |
+| slew and capacitance | no miss | none over: worst slew 303 ps (limit 320), worst capacitance 19.74 fF (limit 23.04), electrical 13 of 13 items; the rebuild had 1 slew pin at 343.6 ps (design review C10, closed) | routed base, `signoff run`, flow of 3fe444e |
 | SLVT share | at most 28% of instances | 0.02% (31 SLVT and 19 RVT of 138,580 cells) | rebuild, routed, `make vt-mix`, commit 79c1582 |
 | port registers from the mean clock arrival | within 53.3 ps at every corner | 22.7 ps (SS), 15.2 ps (FF); insertion delay at the registers 492.7 ps mean (SS), 287.2 ps (FF) | rebuild, routed, `make clock-skew`, commit 79c1582 |
 | scan shift through all 16 chains | every chain flushes | all 16 pass, longest 1,527 flops | rebuild, routed, `make scan-flush`, commit 79c1582 |
 | no control output unknown after reset | none | none: 37 one-bit outputs free of X over 485 cycles | rebuild, routed, `make xcheck`, commit 79c1582 |
-| DRC and LVS | clean | drc 3 of 3 items, lvs 7 of 7 | rebuild, `signoff run`, commit 79c1582 |
-| static IR drop | at most 2% per rail | 1.72% VDD, 1.68% VSS at the 845 bump feed points | rebuild, `signoff run`, commit 79c1582 |
+| DRC, LVS and routing | clean | drc 3 of 3 items, lvs 7 of 7, routing 5 of 5 (0 opens of 142,749 nets, 0 shorts) | routed base, `signoff run`, flow of 3fe444e |
+| static IR drop | at most 2% per rail | 1.72% VDD, 1.68% VSS at the 845 bump feed points | routed base, `signoff run`, flow of 3fe444e |
 | detailed routing | clean, in memory | 0 violations in 2 h 32 min on 14 threads; peak 47.8 GB on a 47 GB machine (design review C6). With the flow of 3fe444e, 0 violations in 5 h 6 min alone on the machine, peak 47.8 GB | rebuild, drt stage, commit 79c1582; clean clone, flow of 3fe444e |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 groups passed (routing, clocks, constraints and goals included), electrical failed on the one slew pin above; power 158.8 mW. Not run on the flow of 3fe444e, whose route was stopped | rebuild, `signoff run --record`, commit 79c1582 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 groups passed; the timing audit (sdc, exceptions, clocks, constrained) did not finish in 60 minutes per mode (design review C12); power 159.3 mW. The rebuild before the wire bound failed on one slew pin | routed base, `signoff run --record` (13,058 s), flow of 3fe444e; rebuild, commit 79c1582 |
 | protocol models | no error | both pass | `make model` |
 
 The first full pass was routed from the RTL of commit 35f83a0, one change before
