@@ -399,8 +399,10 @@ sign-off run of its rebuild.
        clocks and constrained groups failed with no figure. Every other
        group passed.
      - serious
-     - Open until a full run passes. The configuration sets ``patience = 6``,
-       sign-off's remedy for a large design (two hours a tool), and a full
-       run takes about four and a half hours with it.
+     - Open until a full run passes. In a rerun of the audit alone, the
+       functional audit had checked 2,035 of 2,827 ports after 63 minutes. The
+       configuration sets ``patience = 9``, sign-off's remedy for a large
+       design (three hours a tool), and a full run is planned at about five
+       hours.
      - Run record: base with long wires bounded, sign-off run, hand-off views
        and router probe.

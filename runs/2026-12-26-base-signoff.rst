@@ -69,10 +69,17 @@ The audit of the rebuild (flow of 79c1582) finished inside the same 60 minutes i
 an earlier run. The audit lists every endpoint's path (``find_timing_paths``
 with a group count of ten million) and each exception's cover, in one thread,
 on 140,295 cells against the rebuild's 138,580. The remedy that sign-off documents for a large design is
-``patience``, which multiplies every tool's time-out; the configuration now sets
-``patience = 6`` (two hours a tool). The four groups were started again alone
-with it (``--only sdc,exceptions,clocks,constrained``, out folder
-``build/signoff/base-audit``); its result is below.
+``patience``, which multiplies every tool's time-out. The four groups were
+started again on their own with ``patience = 6`` (``--only
+sdc,exceptions,clocks,constrained``, out folder ``build/signoff/base-audit``,
+with a CI run beside it for the first 20 minutes of its audit). That run
+exports, extracts and times each corner first (about 45 minutes), then audits
+the functional mode: after 63 minutes its table held
+the port checks of 2,035 of the 2,827 ports, at about 27 ports a minute, so the
+functional audit needs an estimated 95 minutes before its exception covers, and
+the shift audit follows it. The run was stopped there, unfinished, with the
+working day. The configuration now sets ``patience = 9`` (three hours a tool),
+and a full run is planned at about five hours.
 
 Hand-off views
 --------------
@@ -155,6 +162,6 @@ C6 stays open with these figures, and the route is planned at five hours.
 Unchecked
 ---------
 
-The audit groups of this database (pending the rerun with ``patience = 6``);
+The audit groups of this database: no run of them has finished;
 ``make signoff`` from a clean clone in one go (the flow to GDS, 5 h of it the
 router, and sign-off, about 4 h, are more than one working day of this machine).

@@ -1,8 +1,9 @@
 include = ["signoff/capim_td.limits.toml", "signoff/capim_td.bumps.toml", "signoff/capim_td.$variant.toml"]
 name = "capim_td-$variant"
-# The timing audit of the routed base ran past 60 minutes in each mode (three times the
-# default time-out), so every tool gets six times its default.
-patience = 6
+# The timing audit of the routed base ran past 60 minutes in each mode (patience 3), and alone
+# on the machine its functional-mode pass had checked 2,035 of 2,827 ports after 63 minutes,
+# so every tool gets nine times its default (three hours).
+patience = 9
 
 [vars]
 variant = "base"

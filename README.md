@@ -23,8 +23,9 @@ routing, DRC, LVS, IR drop (1.72% VDD, 1.68% VSS), gate-level simulation,
 equivalence, the rtl check, function and the goals. It ended SIGNOFF FAIL
 because the timing audit (the sdc, exceptions, clocks and constrained groups)
 did not finish within its 60-minute time-out in either mode (design review
-C12). The configuration now sets `patience = 6`, and the next full run decides
-the base. The own checks pass on the same database (53.5% utilization), and
+C12). The functional audit alone needs an estimated 95 minutes; the
+configuration now sets `patience = 9` (three hours a tool), and the next full
+run decides the base. The own checks pass on the same database (53.5% utilization), and
 `make handoff` wrote every hand-off view from it.
 
 The final drop (occupancy-weighted cluster choice) is specified, reviewed
@@ -88,7 +89,7 @@ of OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` installs rumur from Debia
 | `make route_fix` | after the ECO: a buffer for each pin still over a slew or capacitance limit, and only the changed nets routed again; not yet in the chain to GDS (design review C10) |
 | `make bumps` | checks that the committed bump feed points match the power grid |
 | `make checks` | the project's own checks on the final database: scan flush, four-state reset check, Vt mix, utilization, clock skew, and on the placed databases that the scan stitches keep every logic source (each has a `-test` target that feeds it a bad input) |
-| `make signoff` | both revisions, base first, from a clean checkout to GDS, `signoff run` in full and the own checks; takes hours and is not part of CI |
+| `make signoff` | both revisions, base first, from a clean checkout to GDS, `signoff run` in full and the own checks; not part of CI. For one revision it needs about 11 hours on this machine (about 6.5 to GDS, 5 of them the detailed route, and about 5 for sign-off), so it has not run in one go: the base's figures come from `make gds` and `signoff run` in one clean clone, resumed by the stages' content stamps |
 | `make final-src` | the final drop's sources in build/final/src: the base with the patches in eco/ applied |
 | `make ci` | what CI runs (`.ci/run` calls it) |
 
