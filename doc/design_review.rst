@@ -317,11 +317,25 @@ sign-off run of its rebuild.
        iteration at the same times (2 min 39 s and 5 min 01 s without, 2 min
        38 s and 5 min 04 s in the full route with it), so the bound is not the
        cause; the machine routed slower than on the rebuild's day, for a
-       reason not found. Routes are planned at five hours.
+       reason not found. Routes are planned at five hours. The final drop's
+       route (same flow, 57% at global route against 53%) ran slower again in
+       the same clone: its first iteration took 91 min with 55,158 violations
+       after it (base 64 min, 47,375), its second 149 min with 8,896 (base 123
+       min, 6,778), and its third ran about 1.45 times the base's pace. The
+       router's footprint grew past the 47 GB of memory (48.0 GB resident and
+       12.0 GB swapped at the second iteration, 27 GB of swap in use on the
+       machine), so this route needs more than seven hours and does not fit
+       inside one working window of the machine with anything after it. Its
+       memory lies almost wholly in the C library's per-thread heaps (636
+       heaps of 64 MB, 36.8 GB resident, against 4.3 GB in the main heap,
+       read by ``pmap`` at the end of the first iteration); whether that is
+       live routing data or freed space that the heaps keep has not been
+       measured, so a lower heap count has not been tried.
      - Run records: base in the frozen outline, detailed routing; base closed
        in the frozen outline; long wires bounded at global route; base with
        long wires bounded, detailed route, ECO and own checks; base with long
-       wires bounded, sign-off run, hand-off views and router probe.
+       wires bounded, sign-off run, hand-off views and router probe; final
+       drop, detailed route.
    * - C7
      - The README showed the first pass after global routing, and most of its
        figures were the first pass's.

@@ -224,3 +224,12 @@ stage says otherwise. Overflow and DRC are given once routing has run.
      - none
      - 0 router violations; drc 3 of 3, lvs 7 of 7, routing 5 of 5, electrical 13 of 13, IR 1.72% and 1.68%; SIGNOFF FAIL on the timing audit's time-out alone (sdc, exceptions, clocks, constrained)
      - 21,106 um2 of cells, 53.5% with macros
+   * - final drop, detailed route (record: final drop, detailed route)
+     - 5d7e691 with the final drop's patch
+     - detailed route, flow of 3fe444e, in progress at the record
+     - not timed
+     -
+     -
+     -
+     - 8,896 violations after the second iteration (base 6,778); first iteration 91 min, second 149 min
+     - 57% at global route

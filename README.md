@@ -33,7 +33,11 @@ The final drop (occupancy-weighted cluster choice) is specified, reviewed
 `make final-src` applies to a copy. Its bench, coverage and mutant runs pass on
 the final RTL, and its layout has been built through global routing in the same
 outline with the same flow (57% utilization, setup +3.6 ps and hold +5.0 ps on
-estimates, no overflow); it has not been routed. Release 1.0 has not been made.
+estimates, no overflow). Its detailed route runs slower than the base's (first
+iteration 91 min against 64, second 149 against 123; runs/, final drop,
+detailed route), so with its 8% more logic a route of the final drop needs more
+than seven hours on this machine (design review C6). It has not been signed
+off, and release 1.0 has not been made.
 
 ## Targets and results
 
