@@ -6,11 +6,14 @@ CHECK_NETLIST ?= $(FLOW_BUILD)/final/capim_td.v
 CHECK_ODB     ?= $(FLOW_BUILD)/final/capim_td.odb
 SKEW_ODB      ?= $(CHECK_ODB)
 CHECK_BUILD   ?= build/checks
-# The specification's Outline: the base near 52.7% of the core, the final drop near 56%
+# The specification's Outline: the base near 52.7% of the core, the final drop near 56%.
+# The ID register's value of each revision (Capim-TD interface, register table).
 ifeq ($(VARIANT),final)
 UTIL_BAND     ?= 54.5 57.5
+XCHECK_ID     ?= 43540002
 else
 UTIL_BAND     ?= 51.5 54.5
+XCHECK_ID     ?= 43540001
 endif
 CHECK_OPENROAD ?= timeout 1800 openroad -no_init -exit
 
@@ -44,12 +47,12 @@ scan-flush-test:
 
 # X after reset
 xcheck:
-	bash checks/xcheck.sh $(CHECK_NETLIST) $(CHECK_BUILD)/xcheck
+	XCHECK_ID=$(XCHECK_ID) bash checks/xcheck.sh $(CHECK_NETLIST) $(CHECK_BUILD)/xcheck
 
 xcheck-test:
 	@mkdir -p $(CHECK_BUILD)/xcheck-test
 	python3 checks/bad_inputs.py reset $(CHECK_BUILD)/xcheck-test/broken.v --input $(CHECK_NETLIST)
-	@if bash checks/xcheck.sh $(CHECK_BUILD)/xcheck-test/broken.v $(CHECK_BUILD)/xcheck-test \
+	@if XCHECK_ID=$(XCHECK_ID) bash checks/xcheck.sh $(CHECK_BUILD)/xcheck-test/broken.v $(CHECK_BUILD)/xcheck-test \
 	    > $(CHECK_BUILD)/xcheck-test/xcheck.log 2>&1; then \
 	  echo "xcheck-test FAIL: the check passed a netlist with a cut reset"; exit 1; fi
 	@grep -E "XCHECK ERROR.* is [xz]$$" $(CHECK_BUILD)/xcheck-test/xcheck.log | head -n 3 && \

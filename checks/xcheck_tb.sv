@@ -9,7 +9,9 @@ module xcheck_tb;
   localparam int READY_WITHIN = 8;
   localparam int IDLE_CYCLES = 400;
   localparam int APB_TIMEOUT = 20;
-  localparam bit [31:0] ID_VALUE = 32'h4354_0001;
+  // The ID register's reset value (Capim-TD interface, register table): 0x4354_0001 in the
+  // base, 0x4354_0002 in the final drop; checks.mk passes the revision's value.
+  parameter bit [31:0] ID_VALUE = 32'h4354_0001;
 
   // clocks
   logic clk = 1'b0;
