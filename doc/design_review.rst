@@ -321,11 +321,13 @@ sign-off run of its rebuild.
        route (same flow, 57% at global route against 53%) ran slower again in
        the same clone: its first iteration took 91 min with 55,158 violations
        after it (base 64 min, 47,375), its second 149 min with 8,896 (base 123
-       min, 6,778), and its third ran about 1.45 times the base's pace. The
+       min, 6,778). The
        router's footprint grew past the 47 GB of memory (48.0 GB resident and
        12.0 GB swapped at the second iteration, 27 GB of swap in use on the
-       machine), so this route needs more than seven hours and does not fit
-       inside one working window of the machine with anything after it. Its
+       machine). The route ended clean after 6 h 48 min (24,487 s for the
+       stage, iterations 2 and 3 at 97 and 54 min against 74 and 39), which
+       leaves no room in one working window of the machine for anything large
+       after it. Its
        memory lies almost wholly in the C library's per-thread heaps (636
        heaps of 64 MB, 36.8 GB resident, against 4.3 GB in the main heap,
        read by ``pmap`` at the end of the first iteration); whether that is

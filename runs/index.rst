@@ -224,12 +224,12 @@ stage says otherwise. Overflow and DRC are given once routing has run.
      - none
      - 0 router violations; drc 3 of 3, lvs 7 of 7, routing 5 of 5, electrical 13 of 13, IR 1.72% and 1.68%; SIGNOFF FAIL on the timing audit's time-out alone (sdc, exceptions, clocks, constrained)
      - 21,106 um2 of cells, 53.5% with macros
-   * - final drop, detailed route (record: final drop, detailed route)
+   * - final drop, routed and repaired (record: final drop, detailed route)
      - 5d7e691 with the final drop's patch
-     - detailed route, flow of 3fe444e, in progress at the record
-     - not timed
-     -
-     -
-     -
-     - 8,896 violations after the second iteration (base 6,778); first iteration 91 min, second 149 min
-     - 57% at global route
+     - detailed route, ECO on the flow's extraction, fill and GDS, flow of 3fe444e; own checks
+     - +8.7 (flow's extraction; -13.3 before the ECO)
+     - 0
+     - +1.4 (-3.0 before the ECO)
+     - none
+     - router clean in 6 h 48 min (24,487 s), 0 antenna violations, no slew, capacitance or fanout pin on the flow's extraction; own checks pass (xcheck after its bench's ID fix); sign-off not run
+     - 28,887 um2 with macros, 56.9%; the ECO swapped 123 cells (115 for setup, 8 for hold)

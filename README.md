@@ -33,11 +33,12 @@ The final drop (occupancy-weighted cluster choice) is specified, reviewed
 `make final-src` applies to a copy. Its bench, coverage and mutant runs pass on
 the final RTL, and its layout has been built through global routing in the same
 outline with the same flow (57% utilization, setup +3.6 ps and hold +5.0 ps on
-estimates, no overflow). Its detailed route runs slower than the base's (first
-iteration 91 min against 64, second 149 against 123; runs/, final drop,
-detailed route), so with its 8% more logic a route of the final drop needs more
-than seven hours on this machine (design review C6). It has not been signed
-off, and release 1.0 has not been made.
+estimates, no overflow), then routed clean in 6 h 48 min on 14 threads, against
+5 h 10 min for the base (design review C6), repaired on the flow's extraction
+(setup +8.7 ps at SS, hold +1.4 ps at FF after the ECO swapped 123 cells), filled
+and streamed to GDS at 56.9% utilization (runs/, final drop, detailed route). Its
+pin and bump tables match the base's, and its own checks pass. Its sign-off run
+and hand-off views have not been made, and release 1.0 has not been made.
 
 ## Targets and results
 
@@ -62,13 +63,16 @@ off, and release 1.0 has not been made.
 | same, before the post-route ECO | | +3.5 ps, -5.0 ps, 14 slew pins | rebuild, eco stage's extraction |
 | setup at SS, hold at FF, flow's extraction, flow with the wire bound | no miss | +14.4 ps, +1.6 ps after the ECO (-3.9 ps before it); no slew, capacitance or fanout pin over its limit | routed base, eco stage, flow of 3fe444e |
 | slew and capacitance | no miss | none over: worst slew 303 ps (limit 320), worst capacitance 19.74 fF (limit 23.04), electrical 13 of 13 items; the rebuild had 1 slew pin at 343.6 ps (design review C10, closed) | routed base, `signoff run`, flow of 3fe444e |
+| final drop: utilization, routed | near 56% | 56.9% (`make utilization`, fill and decap out) | final drop routed, flow of 3fe444e (runs/, final drop, detailed route) |
+| final drop: setup at SS, hold at FF, flow's extraction | no miss | +8.7 ps, +1.4 ps after the ECO (-13.3 ps and -3.0 ps before it); no slew, capacitance or fanout pin over its limit; sign-off not run | final drop, eco stage, flow of 3fe444e |
+| final drop: own checks | all pass | scan flush (16 chains, longest 1,563), xcheck (after its bench took the final drop's ID), Vt mix (SLVT 0.08%), utilization, clock skew (port registers within 31.0 ps SS, 29.4 ps FF), logic sources; each `-test` target fails its bad input | final drop routed, flow of 3fe444e; xcheck at commit 1965857 |
 | SLVT share | at most 28% of instances | 0.02% (31 SLVT and 19 RVT of 138,580 cells) | rebuild, routed, `make vt-mix`, commit 79c1582 |
 | port registers from the mean clock arrival | within 53.3 ps at every corner | 22.7 ps (SS), 15.2 ps (FF); insertion delay at the registers 492.7 ps mean (SS), 287.2 ps (FF) | rebuild, routed, `make clock-skew`, commit 79c1582 |
 | scan shift through all 16 chains | every chain flushes | all 16 pass, longest 1,527 flops | rebuild, routed, `make scan-flush`, commit 79c1582 |
 | no control output unknown after reset | none | none: 37 one-bit outputs free of X over 485 cycles | rebuild, routed, `make xcheck`, commit 79c1582 |
 | DRC, LVS and routing | clean | drc 3 of 3 items, lvs 7 of 7, routing 5 of 5 (0 opens of 142,749 nets, 0 shorts) | routed base, `signoff run`, flow of 3fe444e |
 | static IR drop | at most 2% per rail | 1.72% VDD, 1.68% VSS at the 845 bump feed points | routed base, `signoff run`, flow of 3fe444e |
-| detailed routing | clean, in memory | 0 violations in 2 h 32 min on 14 threads; peak 47.8 GB on a 47 GB machine (design review C6). With the flow of 3fe444e, 0 violations in 5 h 6 min alone on the machine, peak 47.8 GB | rebuild, drt stage, commit 79c1582; clean clone, flow of 3fe444e |
+| detailed routing | clean, in memory | 0 violations in 2 h 32 min on 14 threads; peak 47.8 GB on a 47 GB machine (design review C6). With the flow of 3fe444e, 0 violations in 5 h 6 min alone on the machine, peak 47.8 GB; the final drop 0 violations in 6 h 48 min, peak 47.7 GB resident and 12 GB swapped | rebuild, drt stage, commit 79c1582; clean clone, flow of 3fe444e (both revisions) |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 groups passed; the timing audit (sdc, exceptions, clocks, constrained) did not finish in 60 minutes per mode (design review C12); power 159.3 mW. The rebuild before the wire bound failed on one slew pin | routed base, `signoff run --record` (13,058 s), flow of 3fe444e; rebuild, commit 79c1582 |
 | protocol models | no error | both pass | `make model` |
 

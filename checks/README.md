@@ -9,7 +9,7 @@ fails for the expected reason.
 | target | reads | tool | what fails it |
 |---|---|---|---|
 | `scan-flush` | `CHECK_NETLIST` | Python trace, Verilator | a chain that does not trace from `scan_in[n]` to `scan_out[n]`, a scan flop on no chain, a flop on the wrong clock or without `scan_en` on SE, a shifted bit that differs, X, or a length by marker that differs from the trace |
-| `xcheck` | `CHECK_NETLIST` | Icarus | X or Z on a one-bit output after reset, X on data where the interface does not allow it, readies not high eight cycles after reset, a wrong `ID` read |
+| `xcheck` | `CHECK_NETLIST` | Icarus | X or Z on a one-bit output after reset, X on data where the interface does not allow it, readies not high eight cycles after reset, a wrong `ID` read (0x4354_0001 in the base, 0x4354_0002 in the final drop, as `XCHECK_ID` in checks.mk) |
 | `vt-mix` | `CHECK_NETLIST` | Python | SLVT above 28% of standard cells |
 | `utilization` | `CHECK_ODB` | OpenROAD | cells, taps and macros outside `UTIL_BAND` of the core area: 51.5 to 54.5% for the base, 54.5 to 57.5% for the final drop (the specification's Outline: near 52.7% and 56%) |
 | `clock-skew` | `SKEW_ODB` | OpenROAD, once per corner | a port register further than 5% of the core period (53.3 ps) from the mean core_clk arrival |
