@@ -190,6 +190,22 @@ of CI.
        only a cycle with a batch and that ``lane_valid`` is either zero or the
        ``batch_valid`` of a dispatch in the cycle before.
      - k-induction, depth 1, proved in 7 s
+   * - ``tb/lane_rules.sby``, ``tb/lane_rules_top.sv``, ``tb/lane_rules_props.sv``
+     - ``ctd_alloc`` with ``ctd_place`` keeps the first, third and fourth lane
+       rules below on every cycle after the first core reset, with every other
+       unit's output left free. The proof rests on the group stream's rules
+       (valid lanes contiguous from lane 0, a bypassed group alone on lane 0
+       and only in the cycle after ``bypass_ready`` with no group in the two
+       cycles before, no more groups than credits, as the Capim-TD units and
+       internal interfaces give them under Group stream and Bypass) and on the
+       task-count limit of the Capim-TD interface (Export link).
+     - k-induction, depth 2, proved in 174 s
+   * - ``tb/lane_rules_busy.sby``, ``tb/lane_rules_busy_top.sv``, ``tb/lane_rules_busy_props.sv``
+     - With the west ``ctd_psend`` added and the first lane proof taken as
+       proved, a group that starts holds an entry with no delivery still to
+       read in that sender (the second rule), and the sender proofs' whole
+       assumption on the lanes holds.
+     - k-induction, depth 2, proved in 189 s
 
 The sender proofs leave the lanes free except for rules of the allocator and
 the cluster choice, assumed in every cycle outside reset:
@@ -221,9 +237,20 @@ the cluster choice, assumed in every cycle outside reset:
 The last two rules are proved on ``ctd_alloc`` by ``tb/alloc_lanes.sby``. Its
 two facts about the choice are how ``ctd_place`` forms ``dispatch`` and loads
 ``lane_valid``, but they are not proved with ``ctd_place`` itself. The first
-four rules are not checked on the design. On ``ctd_alloc`` alone they would
-need the senders' busy entries, the choice's distinct clusters and invariants
-over the window, the batch queue and the payload buffer.
+four rules are proved on ``ctd_alloc`` and ``ctd_place`` together by the two
+lane proofs. They treat the batches still to dispatch as one ordered list
+(marking stage, both batch queue slots, then the window) and need lemmas over
+it: a batch that does not end its group is followed by that group's next
+batch, a group that has not started holds an entry that no earlier batch
+carries and that was on no lane in the two cycles before, and every payload
+batch's entry is in use and not yet ended. Structural lemmas cover the group
+FIFO's pointers and credits, the window and queue counts, distinct clusters
+on the lanes of a dispatch and the payload buffer's free entries. The busy
+proof adds the sender's count bounds of ``tb/psend_coming.sby`` as lemmas of
+its own. Both lane proofs check the west sender and west clusters only, at
+``LANES`` 3, as the sender proofs do. Their reset fact, that ``ctd_reset``
+holds every unit in reset from the first cycle, is read from the RTL and not
+stated in the specification.
 
 The queue proof needs a copy of the entries with a delivery to read, kept
 from the sender's own starts and pops, so that the queue count is a count of
@@ -253,7 +280,15 @@ queue writes only the lanes with a batch fails the allocator proof's queue
 lemma in step 5 of a bounded check. Without the lemma it fails the zero-length
 rule in step 6, where a one-lane dispatch shows lane 1 with a 32-byte length
 left from an earlier cut. With ``lane_last`` not gated by ``has_payload``, a
-group ends on a batch without a payload in step 4.
+group ends on a batch without a payload in step 4. The lane proofs' tasks run
+each rule alone, without the lemmas, as a bounded check on a copy of
+``ctd_alloc`` made with ``sed``. A cut that never sets ``last`` fails the
+order rule in step 6 (entry 1's group stays open after three batches, and lane
+1 then carries entry 2). An entry freed before its group has ended fails the
+lane rule in step 8 (entry 0 is taken again and starts while it was on the
+lanes two cycles before). A mark that ignores the sent mask fails the mark
+rule in step 6, and an entry freed while the west sender still holds one of
+its deliveries fails the busy rule in step 11 (759 s).
 
 Mutants
 -------
@@ -294,9 +329,10 @@ with the final drop's in parentheses.
     shows is used only when a lane of this edge was dispatched, and then both
     copies pick the same lane. Both proofs rest on the lane rules above. The
     two that come from the allocator's marking stage and cutter are proved on
-    ``ctd_alloc``, and the other four are stated by the specification but not
-    checked on the design. With those rules no input sequence at the ports
-    shows the mutant, so no bench change can catch it. It stays.
+    ``ctd_alloc``, and the other four on ``ctd_alloc`` with ``ctd_place`` by
+    the lane proofs, under the group stream's rules. With those rules no input
+    sequence at the ports shows the mutant, so no bench change can catch it.
+    It stays.
 
 2: ``u_place.ahead[120]`` stuck at 1 in ``a[p - 1] && b[m - p]``
     Bit 120 is ``ahead[4][23][0]``, and the term is the one that makes
