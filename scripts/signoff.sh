@@ -1,6 +1,6 @@
 #!/bin/bash
 # Full sign-off of both revisions from a clean checkout: the flow to GDS, the bump check, the
-# signoff command in full and the project's own checks. Every step runs; the exit status is
+# signoff command in full, the hand-off views and the project's own checks. Every step runs; the exit status is
 # non-zero if any failed.
 set -u
 cd "$(dirname "$0")/.."
@@ -38,6 +38,7 @@ for variant in $variants; do
     step "$variant-pins" make VARIANT="$variant" pins
     # SIGNOFF_ARGS passes more options to the signoff command, such as -j 12 or --record.
     step "$variant-signoff" signoff run signoff/capim_td.toml -D variant="$variant" --out "build/signoff/$variant" ${SIGNOFF_ARGS:-}
+    step "$variant-handoff" make VARIANT="$variant" handoff
     for check in scan-flush scan-flush-test xcheck xcheck-test vt-mix vt-mix-test utilization utilization-test clock-skew clock-skew-test logic-sources logic-sources-test; do
         step "$variant-$check" make VARIANT="$variant" "$check"
     done
