@@ -415,10 +415,11 @@ sign-off run of its rebuild.
        clocks and constrained groups failed with no figure. Every other
        group passed.
      - serious
-     - Open until a full run passes. In a rerun of the audit alone, the
-       functional audit had checked 2,035 of 2,827 ports after 63 minutes. The
-       configuration sets ``patience = 9``, sign-off's remedy for a large
-       design (three hours a tool), and a full run is planned at about five
-       hours.
-     - Run record: base with long wires bounded, sign-off run, hand-off views
-       and router probe.
+     - Closed. In a rerun of the audit alone, the functional audit had
+       checked 2,035 of 2,827 ports after 63 minutes. The configuration sets
+       ``patience = 9``, sign-off's remedy for a large design (three hours a
+       tool). With it the base's full run passed all four groups (shift audit
+       100 min, functional audit 92 min) and gave SIGNOFF PASS in 18,142 s.
+     - Run records: base with long wires bounded, sign-off run, hand-off views
+       and router probe; both revisions, sign-off runs and the final drop's
+       hand-off views.

@@ -50,8 +50,13 @@ clock-skew`` measured 22.7 ps at SS and 15.2 ps at FF, with the clock reaching
 the registers 492.6 ps after the ``clk`` pin on average at SS (444.8 to
 535.9 ps) and 287.2 ps at FF (254.1 to 316.9 ps); ``pclk`` reaches its 68
 registers 155.9 ps (SS) and 91.0 ps (FF) after its pin (run record: base with
-long wires bounded, detailed route, ECO and own checks). The block's Liberty
-views carry the insertion delay from ``clk`` to the registers.
+long wires bounded, detailed route, ECO and own checks). On the routed final
+drop the same check measured 31.0 ps at SS and 29.4 ps at FF, with the clock
+reaching the registers 491.5 ps after the pin on average at SS (464.7 to
+522.6 ps) and 286.0 ps at FF (268.2 to 315.3 ps), and ``pclk`` its 69 registers
+157.6 ps (SS) and 91.8 ps (FF) after its pin (run record: final drop, detailed
+route). The block's Liberty views carry the insertion delay from ``clk`` to the
+registers, each revision's from its own tree.
 
 Resets
 ------
@@ -265,8 +270,12 @@ inverts and one of even length does not. On the routed base the chains hold
 22,966 flip-flops: chains 1, 3, 5, 7, 9, 11, 13 and 14 have 1,527 and invert,
 chains 0, 2, 4, 6, 8, 10 and 12 have 1,526 and chain 15 has 68, and these do
 not (``make scan-flush``, run record: base with long wires bounded, detailed
-route, ECO and own checks). The chain lengths follow the layout, so the test
-program takes them from the revision's own scan-flush report.
+route, ECO and own checks). On the routed final drop they hold 23,507:
+chains 1, 3, 5, 7, 9, 11, 13 and 14 have 1,563 and invert, chains 0, 2, 4, 6,
+8, 10 and 12 have 1,562 and do not, and chain 15 has 69 and inverts (run
+record: final drop, detailed route). The chain lengths follow the layout and
+differ between the revisions, so the test program takes them from the
+revision's own scan-flush report.
 
 .. list-table::
    :header-rows: 1

@@ -233,3 +233,12 @@ stage says otherwise. Overflow and DRC are given once routing has run.
      - none
      - router clean in 6 h 48 min (24,487 s), 0 antenna violations, no slew, capacitance or fanout pin on the flow's extraction; own checks pass (xcheck after its bench's ID fix); sign-off not run
      - 28,887 um2 with macros, 56.9%; the ECO swapped 123 cells (115 for setup, 8 for hold)
+   * - base, full sign-off with patience 9 (record: both revisions, sign-off runs and the final drop's hand-off views)
+     - 5d7e691
+     - full ``signoff run --record`` of the routed base, flow of 3fe444e
+     - +14.42 (sign-off's extraction)
+     - 0
+     - +1.62
+     - none
+     - SIGNOFF PASS, 28 groups in 18,142 s: timing audit passed (99,370 timed endpoints, 18 exceptions), drc 3 of 3, lvs 7 of 7, routing 5 of 5, electrical 13 of 13, IR 1.72% and 1.68%
+     - 21,106 um2 of cells, 53.5% with macros

@@ -6,9 +6,13 @@ capim_td-base,bench_lanes,3
 capim_td-base,cell_area_um2,21105.7
 capim_td-base,core_area_um2,50792.2
 capim_td-base,die_area_um2,52785.8
+capim_td-base,excepted_endpoints,252
+capim_td-base,exceptions,18
 capim_td-base,hold_slack_ns,0.00162
+capim_td-base,max_delays_ns,1.0666
 capim_td-base,period_ns,1.0666
 capim_td-base,power_mw,159.26
 capim_td-base,setup_slack_ns,0.01442
 capim_td-base,synth_cells,124032
+capim_td-base,timed_endpoints,99370
 capim_td-base,wire_length_um,1.47509e+06

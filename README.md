@@ -10,23 +10,19 @@ front end in batch order. The block is `capim_td`, one flat level in ASAP7 at
 
 ![base in the frozen outline with long wires bounded, after detailed routing and the ECO, signal wires and fill left out](runs/base-newflow-routed.png)
 
-The design is not signed off. This revision is the base (round-robin cluster
-choice), built from the RTL frozen at commit 5d7e691 in the outline that is fixed
-for both revisions (die 194.724 by 271.08 um, 52,785.8 um2; specification,
-Outline), with the flow of commit 3fe444e, which bounds every signal wire at
-90 um before the first global route. It routed clean in 5 h 6 min on 14 threads
-(design review C6), and its full sign-off run (runs/, base with long wires
-bounded, sign-off run, hand-off views and router probe) passed 24 groups: timing
-on sign-off's extraction (setup +14.42 ps at SS, hold +1.62 ps at FF, both
-modes), electrical with no pin over a limit (closing design review C10),
-routing, DRC, LVS, IR drop (1.72% VDD, 1.68% VSS), gate-level simulation,
-equivalence, the rtl check, function and the goals. It ended SIGNOFF FAIL
-because the timing audit (the sdc, exceptions, clocks and constrained groups)
-did not finish within its 60-minute time-out in either mode (design review
-C12). The functional audit alone needs an estimated 95 minutes; the
-configuration now sets `patience = 9` (three hours a tool), and the next full
-run decides the base. The own checks pass on the same database (53.5% utilization), and
-`make handoff` wrote every hand-off view from it.
+The base (round-robin cluster choice) is signed off: its full `signoff run`
+gave SIGNOFF PASS with 28 groups passed (runs/, both revisions, sign-off runs
+and the final drop's hand-off views; 18,142 s, started at commit 5dcb212). It is built
+from the RTL frozen at commit 5d7e691 in the outline that is fixed for both
+revisions (die 194.724 by 271.08 um, 52,785.8 um2; specification, Outline),
+with the flow of commit 3fe444e, which bounds every signal wire at 90 um before
+the first global route. It routed clean in 5 h 6 min on 14 threads (design
+review C6). Setup is +14.42 ps at SS and hold +1.62 ps at FF on sign-off's
+extraction in both modes, no pin is over a slew or capacitance limit, IR drop
+is 1.72% on VDD and 1.68% on VSS, and the timing audit, which had run out of
+its time-out in the run before (design review C12), passed. The own checks
+pass on the same database (53.5% utilization), and `make handoff` wrote every
+hand-off view from it.
 
 The final drop (occupancy-weighted cluster choice) is specified, reviewed
 (design review rows F1 to F8) and written as patches in eco/ that
@@ -73,7 +69,7 @@ and hand-off views have not been made, and release 1.0 has not been made.
 | DRC, LVS and routing | clean | drc 3 of 3 items, lvs 7 of 7, routing 5 of 5 (0 opens of 142,749 nets, 0 shorts) | routed base, `signoff run`, flow of 3fe444e |
 | static IR drop | at most 2% per rail | 1.72% VDD, 1.68% VSS at the 845 bump feed points | routed base, `signoff run`, flow of 3fe444e |
 | detailed routing | clean, in memory | 0 violations in 2 h 32 min on 14 threads; peak 47.8 GB on a 47 GB machine (design review C6). With the flow of 3fe444e, 0 violations in 5 h 6 min alone on the machine, peak 47.8 GB; the final drop 0 violations in 6 h 48 min, peak 47.7 GB resident and 12 GB swapped | rebuild, drt stage, commit 79c1582; clean clone, flow of 3fe444e (both revisions) |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 groups passed; the timing audit (sdc, exceptions, clocks, constrained) did not finish in 60 minutes per mode (design review C12); power 159.3 mW. The rebuild before the wire bound failed on one slew pin | routed base, `signoff run --record` (13,058 s), flow of 3fe444e; rebuild, commit 79c1582 |
+| sign-off | SIGNOFF PASS | base: SIGNOFF PASS, 28 groups (timing audit 99,370 timed endpoints, 18 exceptions); power 159.3 mW. The run before, with the audit's time-out at 60 minutes, failed on the audit alone (design review C12) | routed base, `signoff run --record` (18,142 s), started at commit 5dcb212, flow of 3fe444e |
 | protocol models | no error | both pass | `make model` |
 
 The first full pass was routed from the RTL of commit 35f83a0, one change before
