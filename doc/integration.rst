@@ -363,19 +363,25 @@ flow's own analysis at default activity. The figures that count against the
 limits are sign-off's, from its own extraction and workload power, under
 ``build/signoff/<variant>/`` (``timing/``, ``ir/`` and ``parasitics/``).
 
-No revision is signed off yet. The base with long wires bounded (flow of commit
-3fe444e) is routed clean, and its full sign-off run passed every group but the
-timing audit, which did not finish in its time-out (design review C12): timing
-on extracted parasitics (setup +14.42 ps at SS, hold +1.62 ps at FF, in both
-modes), electrical (no pin over a limit), DRC, LVS, routing and IR drop (run
-record: base with long wires bounded, sign-off run, hand-off views and router
-probe). ``make handoff`` has written every view above from that database; they
-are not delivered until the revision is signed off. Two weaknesses of the views
-are known. The hand-off's own timing report in shift mode at FF reads -0.8 ps
-(TNS -1.5 ps) on three port inputs (``cmp14_data[10]``, ``cmp14_data[11]`` and
-``cmp15_valid``), where sign-off's timing of the same database reads +1.62 ps
-as the worst hold in that mode: the views carry OpenROAD's extraction, sign-off
-uses its own, and the eco stage repairs hold in the functional mode only. The
-hand-off's IR reports read over 2% at the flow's default activity (see Power).
-The final drop's views will come from its own layout, which starts from the
-routed base.
+The base is signed off. Its full sign-off run gave SIGNOFF PASS (setup
++14.42 ps at SS, hold +1.62 ps at FF, in both modes, IR drop 1.72% on VDD and
+1.68% on VSS), and its views above come from that database (run records:
+base with long wires bounded, sign-off run, hand-off views and router probe;
+both revisions, sign-off runs and the final drop's hand-off views). The final
+drop is not signed off. ``make VARIANT=final handoff`` has written every view
+from its routed database, but its sign-off run failed on one clock pin (a port
+register of ``cmp1`` at 77.1 ps of clock slew at TT, against 60 ps), which an
+ECO on the routed database has still to mend. Its views are therefore not
+delivered, and they will change with that ECO.
+
+Three weaknesses of the views are known. The base's own timing report in
+shift mode at FF reads -0.8 ps (TNS -1.5 ps) on three port inputs
+(``cmp14_data[10]``, ``cmp14_data[11]`` and ``cmp15_valid``), where sign-off's
+timing of the same database reads +1.62 ps as the worst hold in that mode. The
+views carry OpenROAD's extraction, sign-off uses its own, and the eco stage
+repairs hold in the functional mode only. The final drop's report reads
++1.9 ps there. The hand-off's IR reports read over 2% at the flow's default
+activity for both revisions (base 2.15% and 2.20%, final drop 2.29% and 2.31%;
+see Power). The final drop's rtl check passed with 7 of its 74,963 compare
+points (registers ``u_place.recent``) resting on 20,000 random cycles rather
+than a proof.

@@ -264,7 +264,10 @@ proof, which reads the same RTL under the same lane rules.
 
 The allocator proof and both sender proofs also pass on the final drop's
 sources from ``make final-src``, run through copies of the scripts that read
-its ``rtl`` files. They took 7 s, 413 s and 56 s.
+its ``rtl`` files. They took 7 s, 413 s and 56 s. Of the two lane proofs, the
+busy proof passed there in 846 s, and the first lane proof is undecided on the
+final drop: its induction step had not ended after 1 h 50 min and was stopped.
+The busy proof on the final drop rests on that undecided proof.
 
 Each proof was seen to fail on a property that does not hold. With the second
 condition of the first proof taken over every pair of positions, PDR finds the

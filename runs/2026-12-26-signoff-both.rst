@@ -67,3 +67,114 @@ signed off.
 
 Not checked here: drc judges a sample of windows, as the tool's note says, and
 ``make signoff`` has not rebuilt the base from a clean checkout in one go.
+
+Final drop
+----------
+
+The first run of the final drop failed ``structure`` within two minutes: 16
+names of the unread-input allow list (``apb_pwdata[16]`` to ``[31]``) matched
+no finding, because the final drop reads those bits to saturate a
+``SPLIT_THRESHOLD`` write. The run was stopped, the list moved into each
+revision's file (commit 102c400), and the run started again at 11:53. It ended
+after 18,263 s::
+
+    SIGNOFF FAIL capim_td-final (not signed off): 28 passed; failed: clocks; not applicable: antenna, rebuilt, levels, faults, record
+    FAIL  clocks       14 of 16 items passed, 15768 s
+            fail slew/func/TT: 77.108 ps (at most 60), g_cmpin[1].u_cmpin.input_data[47]$_DFF_P_/CLK; 1 of 23507 pins over
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - final drop
+     - base
+   * - frozen
+     - 3 of 3: 0 changes of pins, pin order and outline against the routed base
+     - not applicable
+   * - size
+     - 122,640 logic cells, 139,172 synthesized cells
+     - 109,012, 124,032
+   * - rtl
+     - 24,045 of 24,052 registers proved; 7 (``u_place.recent``) rest on 64
+       random runs of 20,000 cycles with no difference
+     - 23,511 of 23,511
+   * - slack
+     - setup +8.68 ps at SS (``u_score.completion_pop[3]`` to
+       ``u_score.write_row[1][0]``), hold +1.38 ps at FF (``u_alloc.send_read_data[38]``
+       to ``u_psend_west.beat_data[38]``), both modes
+     - +14.42 ps, +1.62 ps
+   * - electrical
+     - no pin over: worst slew 295 ps at SS, worst capacitance 21.57 fF
+     - 303 ps, 19.96 fF
+   * - timing audit
+     - 101,520 timed endpoints, 18 exceptions, 256 excepted endpoints;
+       functional audit 97 min, shift 83 min; clocks failed on one pin
+     - 99,370, 18, 252
+   * - drc, lvs, routing
+     - 3 of 3 (112 of 560 windows, 84,297 markers in 18 stock rules not
+       judged), 7 of 7, 5 of 5 (0 opens of 157,788 nets)
+     - the same classes pass
+   * - ir
+     - 1.74% on VDD, 1.68% on VSS
+     - 1.72%, 1.68%
+   * - power, goals
+     - 160.4 mW; 924.67 batches per lane per kcycle, first batch in 12
+       cycles, die 52,786 um2
+     - 159.3 mW; 930.67, 12
+
+The one failing pin is a port register of ``cmp1``. Read from the databases of
+the tree, cts, scan_hold and global-route stages, its clock pin hangs on a
+branch net of the tree (``clknet_6_40_0_clk_regs``, driven by a BUFx12 at
+x = 50.2 um, 43 um away) together with nine leaf buffers, and not on a leaf
+net. The tree builder placed it there, and nothing after the tree moved it.
+The same register is the port register furthest from the mean arrival (34.3 ps
+early at SS, limit 53.3 ps). The fix is an ECO on the routed database that moves
+the pin onto the leaf net beside it (``clkbuf_leaf_134_clk_regs``, 4.4 um
+away) and routes the two nets again, then a full sign-off run. It has not been
+made, and the row stands in signoff/pending with its figure and cause. The base
+has no such pin (worst clock slew 34.1 ps at TT).
+
+``--record`` wrote the final drop's 17 figures to runs/signoff.csv.
+
+Hand-off views of the final drop
+--------------------------------
+
+``make VARIANT=final handoff`` wrote every view from the routed final drop, each
+step in a session of its own with exit 0 (LEF 44 s, SPEF 189 s, Liberty at SS,
+TT and FF 282, 287 and 287 s, timing reports 190 to 235 s each, IR 767 s), and
+``make pins`` found the committed pin table current.
+
+.. list-table::
+   :header-rows: 1
+
+   * - report
+     - flow's own figure
+     - sign-off's figure
+   * - func, SS, setup
+     - +8.7 ps
+     - +8.68 ps
+   * - func, FF, hold
+     - +1.4 ps
+     - +1.38 ps
+   * - shift, SS, setup
+     - +928.3 ps
+     - +889.0 ps
+   * - shift, FF, hold
+     - +1.9 ps
+     - +1.38 ps
+   * - IR, VDD and VSS
+     - 2.29% and 2.31% at the flow's default activity (271 mW)
+     - 1.74% and 1.68% at the workload's power
+
+Lane proofs on the final drop
+-----------------------------
+
+The two lane proofs (Capim-TD verification, Formal proofs) were run on the
+final drop's sources from ``make final-src`` through copies of the scripts.
+The busy proof passed in 846 s. The first lane proof did not finish: its
+induction step was still waiting for the solver after 1 h 50 min and was
+stopped, so it is undecided on the final drop, and the busy proof there rests
+on it.
+
+Not checked: the final drop's clock-slew ECO and its sign-off, and ``make
+signoff`` in one go. Release 1.0 has not been made.

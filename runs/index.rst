@@ -242,3 +242,12 @@ stage says otherwise. Overflow and DRC are given once routing has run.
      - none
      - SIGNOFF PASS, 28 groups in 18,142 s: timing audit passed (99,370 timed endpoints, 18 exceptions), drc 3 of 3, lvs 7 of 7, routing 5 of 5, electrical 13 of 13, IR 1.72% and 1.68%
      - 21,106 um2 of cells, 53.5% with macros
+   * - final drop, full sign-off (record: both revisions, sign-off runs and the final drop's hand-off views)
+     - 5d7e691 with the final drop's patch
+     - full ``signoff run --record`` of the routed final drop, flow of 3fe444e; hand-off views
+     - +8.68 (sign-off's extraction)
+     - 0
+     - +1.38
+     - none
+     - SIGNOFF FAIL on clocks alone: one clock pin at 77.1 ps of slew at TT (limit 60), a port register on a branch net of the tree; 28 groups pass, frozen 3 of 3, IR 1.74% and 1.68%
+     - 22,824 um2 of cells, 56.9% with macros

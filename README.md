@@ -24,17 +24,24 @@ its time-out in the run before (design review C12), passed. The own checks
 pass on the same database (53.5% utilization), and `make handoff` wrote every
 hand-off view from it.
 
-The final drop (occupancy-weighted cluster choice) is specified, reviewed
-(design review rows F1 to F8) and written as patches in eco/ that
-`make final-src` applies to a copy. Its bench, coverage and mutant runs pass on
-the final RTL, and its layout has been built through global routing in the same
-outline with the same flow (57% utilization, setup +3.6 ps and hold +5.0 ps on
-estimates, no overflow), then routed clean in 6 h 48 min on 14 threads, against
-5 h 10 min for the base (design review C6), repaired on the flow's extraction
-(setup +8.7 ps at SS, hold +1.4 ps at FF after the ECO swapped 123 cells), filled
-and streamed to GDS at 56.9% utilization (runs/, final drop, detailed route). Its
-pin and bump tables match the base's, and its own checks pass. Its sign-off run
-and hand-off views have not been made, and release 1.0 has not been made.
+The final drop (occupancy-weighted cluster choice) is not signed off. It is
+specified, reviewed (design review rows F1 to F8) and written as patches in
+eco/ that `make final-src` applies to a copy, and its bench, coverage and
+mutant runs pass on the final RTL. Its layout in the same outline with the same
+flow routed clean in 6 h 48 min on 14 threads (design review C6) and fills
+56.9% of the core (runs/, final drop, detailed route). Its full `signoff run`
+(runs/, both revisions, sign-off runs and the final drop's hand-off views;
+18,263 s) passed 28 groups, among them frozen (pins, pin order and outline
+unchanged against the routed base), setup +8.68 ps at SS, hold +1.38 ps at FF,
+electrical, DRC, LVS, routing and IR drop (1.74% and 1.68%), and failed
+clocks on one pin: a port register of `cmp1` has 77.1 ps of clock slew at TT
+against 60 ps, because the tree builder hung it on a branch net of the tree
+and not on a leaf. An ECO on the routed database that moves it onto the leaf
+net beside it is the fix and has not been made, so the miss stands in
+signoff/pending. `make VARIANT=final handoff` has written every hand-off view.
+
+Release 1.0 has not been made: it waits for the final drop's ECO and sign-off
+run, and `make signoff` has not run in one go (see Use).
 
 ## Targets and results
 
@@ -70,6 +77,7 @@ and hand-off views have not been made, and release 1.0 has not been made.
 | static IR drop | at most 2% per rail | 1.72% VDD, 1.68% VSS at the 845 bump feed points | routed base, `signoff run`, flow of 3fe444e |
 | detailed routing | clean, in memory | 0 violations in 2 h 32 min on 14 threads; peak 47.8 GB on a 47 GB machine (design review C6). With the flow of 3fe444e, 0 violations in 5 h 6 min alone on the machine, peak 47.8 GB; the final drop 0 violations in 6 h 48 min, peak 47.7 GB resident and 12 GB swapped | rebuild, drt stage, commit 79c1582; clean clone, flow of 3fe444e (both revisions) |
 | sign-off | SIGNOFF PASS | base: SIGNOFF PASS, 28 groups (timing audit 99,370 timed endpoints, 18 exceptions); power 159.3 mW. The run before, with the audit's time-out at 60 minutes, failed on the audit alone (design review C12) | routed base, `signoff run --record` (18,142 s), started at commit 5dcb212, flow of 3fe444e |
+| final drop: sign-off | SIGNOFF PASS | SIGNOFF FAIL on clocks alone: 1 of 23,507 clock pins at 77.1 ps of slew at TT (limit 60), listed in signoff/pending; 28 groups pass, frozen 3 of 3; setup +8.68 ps, hold +1.38 ps; IR 1.74% and 1.68%; power 160.4 mW; 122,640 logic cells; rtl check 24,045 of 24,052 registers proved, 7 on random runs | final drop routed, `signoff run --record` (18,263 s), commit 102c400, flow of 3fe444e |
 | protocol models | no error | both pass | `make model` |
 
 The first full pass was routed from the RTL of commit 35f83a0, one change before
@@ -93,7 +101,8 @@ of OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` installs rumur from Debia
 | `make route_fix` | after the ECO: a buffer for each pin still over a slew or capacitance limit, and only the changed nets routed again; not yet in the chain to GDS (design review C10) |
 | `make bumps` | checks that the committed bump feed points match the power grid |
 | `make checks` | the project's own checks on the final database: scan flush, four-state reset check, Vt mix, utilization, clock skew, and on the placed databases that the scan stitches keep every logic source (each has a `-test` target that feeds it a bad input) |
-| `make signoff` | both revisions, base first, from a clean checkout to GDS, `signoff run` in full and the own checks; not part of CI. For one revision it needs about 11 hours on this machine (about 6.5 to GDS, 5 of them the detailed route, and about 5 for sign-off), so it has not run in one go: the base's figures come from `make gds` and `signoff run` in one clean clone, resumed by the stages' content stamps |
+| `make signoff` | both revisions, base first, from a clean checkout to GDS, `signoff run` in full, the hand-off views and the own checks; not part of CI. For one revision it needs about 11 hours on this machine (about 6.5 to GDS, 5 of them the detailed route, and about 5 for sign-off), so it has not run in one go: both revisions' figures come from `make gds` and `signoff run` in one clean clone, resumed by the stages' content stamps |
+| `make handoff` | a revision's hand-off views from its final database: GDS, LEF, netlists, Liberty at SS, TT and FF (a session each), SPEF, SDC per mode, extracted timing and IR reports, and the pin table check (Capim-TD integration, Views) |
 | `make final-src` | the final drop's sources in build/final/src: the base with the patches in eco/ applied |
 | `make ci` | what CI runs (`.ci/run` calls it) |
 
