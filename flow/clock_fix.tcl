@@ -17,10 +17,17 @@
 #   def      make the moves, take the changed nets' wires away and write the DEF (moved.def)
 #            and the changed nets' names (changed.txt).
 #   scratch  route a copy (scratch.def, from clock_fix_def.py scratch) in which every other
-#            routed net is special, so that the router sees its wiring as fixed and routes
-#            only the changed nets; write the result (scratch_routed.def).
+#            routed net is fixed, so that the router routes only the changed nets: special,
+#            except the neighbours (neighbours.txt), which stay regular with FIXED wiring so
+#            that the router checks its full rules against them; write the result
+#            (scratch_routed.def).
 #   splice   make the same moves on the input database and encode the changed nets' new
 #            wiring (ops.txt, from clock_fix_def.py ops) into it: clock_fix.odb.
+#   rules    the router's rule check over the changed nets' wiring on clock_fix.odb
+#            (route_check.rpt). A violation there that names a changed net adds the other
+#            nets that it names to the neighbours, and the make rule goes back to the scratch
+#            step, at most three rounds in all; a violation left after the third fails the
+#            stage (clock_fix_def.py markers).
 #   check    extract clock_fix.odb and time it at typical: every register clock pin must be
 #            within the limit, else the stage fails.
 source [file dirname [info script]]/common.tcl
@@ -140,6 +147,42 @@ proc make_moves {moves} {
         foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
     }
     return $changed
+}
+
+# The router's own rule check (drt::check_drc) on the spliced database, where every net is
+# regular, over the changed nets' wiring and a margin of 1 um (route_check.rpt). The scratch
+# route alone does not settle it: against special wiring the router keeps only some of its
+# rules. With every other net special, as this stage first had it, sign-off's routing check
+# found a corner spacing violation on M3 between a changed net and net4293 that the scratch
+# route had not reported; made regular with fixed wiring, net4293 shows it to the router.
+# The check runs in a session of its own (step rules): run after the extraction of the check
+# step, in one session, it gave 55,231 violations over the same box, where a session that
+# only reads the database gives 79 (cause not traced).
+proc route_check {} {
+    global stage_dir
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set xs {}
+    set ys {}
+    foreach line [split [string trim [read_file $stage_dir/ops.txt]] "\n"] {
+        if {[lindex $line 0] eq "POINT"} {
+            lappend xs [lindex $line 1]
+            lappend ys [lindex $line 2]
+        }
+    }
+    if {$xs eq ""} { error "clock fix: no wiring of the changed nets in ops.txt" }
+    set box [list [expr {[tcl::mathfunc::min {*}$xs] - $dbu}] [expr {[tcl::mathfunc::min {*}$ys] - $dbu}] \
+                  [expr {[tcl::mathfunc::max {*}$xs] + $dbu}] [expr {[tcl::mathfunc::max {*}$ys] + $dbu}]]
+    set_thread_count $::route_threads
+    drt::check_drc -box $box -output_file $stage_dir/route_check.rpt -marker_name clock_fix
+    puts "clock fix: router rule check over $box: [[$block findMarkerCategory clock_fix] getMarkerCount] violations (route_check.rpt)"
+}
+
+proc read_file {name} {
+    set file [open $name]
+    set text [read $file]
+    close $file
+    return $text
 }
 
 switch $step {
@@ -277,6 +320,11 @@ switch $step {
         if {[lsort $encoded] ne [lsort $changed]} { error "clock fix: wired $encoded, changed $changed" }
         puts "clock fix: new wiring of $encoded from the scratch route"
         write_db $stage_dir/clock_fix.odb
+    }
+
+    rules {
+        read_db $stage_dir/clock_fix.odb
+        route_check
     }
 
     check {

@@ -1,13 +1,19 @@
 #!/usr/bin/env python3
 """DEF steps of the clock_fix stage (see flow/clock_fix.tcl).
 
-scratch IN OUT NET...  Writes a copy of the DEF IN in which every routed net other than the
-                       named ones is a special net, its wiring converted to special wiring
-                       with the same shapes, so that the router sees it as fixed and routes
-                       only the named nets.
+scratch IN OUT FIXED NET...
+                       Writes a copy of the DEF IN in which every routed net other than the
+                       named ones is fixed: regular with FIXED wiring if the file FIXED names
+                       it (one name a line; the file may be empty), else a special net with
+                       the same shapes. The router then routes only the named nets.
 ops IN OUT NET...      Writes the wiring of the named nets in the DEF IN as wire-encoder
                        operations, one a line: PATH layer, POINT x y [ext], VIA name,
                        RECT dx1 dy1 dx2 dy2, and END after each net (NET name first).
+markers IN NEIGHBOURS NET...
+                       Reads the router's violation report IN (detailed_route -output_drc or
+                       drt::check_drc -output_file) and fails (status 3) if any violation
+                       names one of the nets among its sources; prints those, and adds the
+                       other nets that they name to the file NEIGHBOURS (unless '-').
 
 A statement that this script does not know stops it with an error.
 """
@@ -161,7 +167,13 @@ def special_wiring(name, statements):
     return text
 
 
-def scratch(source, target, keep):
+def scratch(source, target, keep, fixed_names):
+    """The other routed nets named in fixed_names stay regular with FIXED wiring, so that
+    the router checks its full rules between them and the nets it routes: with the other
+    nets special it kept clear of their wiring but missed a corner spacing rule against it.
+    Every net made regular this way costs router time: with the 6,392 routed nets that reach
+    into the box around the changed nets' pins made regular, each iteration ran over the
+    whole die for 11 minutes, where the copy with all of them special finished in one."""
     lines = open(source).read().split("\n")
     where = sections(lines)
     special = entries(lines[where["special_start"] + 1:where["special_end"]])
@@ -169,15 +181,28 @@ def scratch(source, target, keep):
     converted = []
     regular = []
     found = set()
+    fixed = 0
     for tokens in nets:
         name = tokens[1]
         header, statements = split_entry(tokens)
         if name in keep:
             found.add(name)
+            if statements is not None:
+                raise SystemExit(f"clock_fix_def: {name} is still wired")
             regular.append(header)
             continue
         if statements is None:
+            # Unrouted (its pins alone): regular already.
+            if name in fixed_names:
+                found.add(name)
             regular.append(header)
+            continue
+        if name in fixed_names:
+            found.add(name)
+            tokens = list(tokens)
+            tokens[tokens.index("ROUTED")] = "FIXED"
+            regular.append(tokens)
+            fixed += 1
             continue
         # A special net takes no non-default rule.
         cleaned = []
@@ -191,9 +216,11 @@ def scratch(source, target, keep):
                 continue
             cleaned.append(token)
         converted.append((cleaned, special_wiring(name, statements)))
-    missing = set(keep) - found
+    # A supply net among the neighbours is special wiring already.
+    found |= {tokens[1] for tokens in special}
+    missing = (set(keep) | set(fixed_names)) - found
     if missing:
-        raise SystemExit(f"clock_fix_def: nets not in the DEF: {sorted(missing)}")
+        raise SystemExit(f"clock_fix_def: nets not in the DEF, or not routed: {sorted(missing)}")
     with open(target, "w") as out:
         out.write("\n".join(lines[:where["special_start"]]) + "\n")
         out.write(f"SPECIALNETS {len(special) + len(converted)} ;\n")
@@ -203,10 +230,11 @@ def scratch(source, target, keep):
             out.write("    " + " ".join(header) + "\n" + "\n".join(wiring) + " ;\n")
         out.write("END SPECIALNETS\n")
         out.write(f"NETS {len(regular)} ;\n")
-        for header in regular:
-            out.write("    " + " ".join(header) + " ;\n")
+        for tokens in regular:
+            out.write("    " + " ".join(tokens) + " ;\n")
         out.write("\n".join(lines[where["nets_end"]:]))
-    print(f"clock_fix_def: {len(converted)} routed nets made special, {len(regular)} regular nets left "
+    print(f"clock_fix_def: {fixed} routed nets kept regular with fixed wiring, "
+          f"{len(converted)} made special, {len(regular) - fixed} left to the router "
           f"({', '.join(sorted(keep))} among them)")
 
 
@@ -242,14 +270,53 @@ def ops(source, target, wanted):
     print(f"clock_fix_def: wiring of {len(written)} nets written")
 
 
+def markers(source, neighbours, wanted):
+    """Violations in a router report that name one of the wanted nets; status 3 if any. The
+    other nets that those violations name are added to the file neighbours (unless '-')."""
+    lines = open(source).read().split("\n")
+    total = 0
+    named = []
+    others = set()
+    kind = None
+    for index, line in enumerate(lines):
+        text = line.strip()
+        if text.startswith("violation type:"):
+            total += 1
+            kind = text
+        elif text.startswith("srcs:"):
+            if kind is None:
+                raise SystemExit(f"clock_fix_def: sources without a violation at line {index + 1} of {source}")
+            nets = {word[4:] for word in text.split()[1:] if word.startswith("net:")}
+            if nets & wanted:
+                where = lines[index + 1].strip() if index + 1 < len(lines) else ""
+                named.append(f"{kind}; {text}; {where}")
+                others |= nets - wanted
+            kind = None
+        elif text and not text.startswith(("bbox", "aggressors", "victims", "comment")):
+            raise SystemExit(f"clock_fix_def: line {index + 1} of {source} not understood: {text!r}")
+    for item in named:
+        print(f"clock_fix_def: violation on a changed net: {item}")
+    print(f"clock_fix_def: {source}: {total} violations, {len(named)} on {', '.join(sorted(wanted))}")
+    if neighbours != "-" and others:
+        with open(neighbours, "a") as out:
+            out.write("".join(f"{name}\n" for name in sorted(others)))
+        print(f"clock_fix_def: neighbours added to {neighbours}: {', '.join(sorted(others))}")
+    if named:
+        raise SystemExit(3)
+
+
 def main():
+    if len(sys.argv) >= 5 and sys.argv[1] == "markers":
+        markers(sys.argv[2], sys.argv[3], set(sys.argv[4:]))
+        return
     if len(sys.argv) < 5 or sys.argv[1] not in ("scratch", "ops"):
         raise SystemExit(__doc__)
-    mode, source, target, names = sys.argv[1], sys.argv[2], sys.argv[3], set(sys.argv[4:])
+    mode, source, target, names = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4:]
     if mode == "scratch":
-        scratch(source, target, names)
+        # The first name is the file of the nets that stay regular with fixed wiring.
+        scratch(source, target, set(names[1:]), set(open(names[0]).read().split()))
     else:
-        ops(source, target, names)
+        ops(source, target, set(names))
 
 
 if __name__ == "__main__":

@@ -165,9 +165,12 @@ $(ROUTE_FIX): $(ECO) $(call content,$(ROUTE_TCL) $(FLOW_DIR)/route_fix.tcl)
 
 # A register clock pin over sign-off's clock slew limit at typical, on a net that also drives
 # tree buffers, moves onto the nearest leaf net, and the two nets are routed again in a scratch
-# copy where every other routed net is special and so fixed (see flow/clock_fix.tcl). Their
-# new wiring goes into the database; every other wire is kept. With no such pin the database
-# goes on unchanged. The stage fails if the scratch route ends with a violation or if a
+# copy where every other routed net is fixed (see flow/clock_fix.tcl). Their new wiring goes
+# into the database; every other wire is kept. With no such pin the database goes on
+# unchanged. The router's rule check on the spliced database must name no changed net: the
+# other nets that a violation there names are kept regular (neighbours.txt) in the next
+# round's scratch copy, three rounds at most. The stage fails if a violation of the scratch
+# route names a changed net, if one of the rule check is left after the third round, or if a
 # register clock pin is still over the limit.
 CLOCK_FIX_DIR := $(FLOW_BUILD)/clock_fix
 clock_fix_step = CLOCK_FIX_STEP=$(1) STAGE_DIR=$(CLOCK_FIX_DIR) INPUT=$(ECO) $(OPENROAD) $(FLOW_DIR)/clock_fix.tcl \
@@ -179,15 +182,31 @@ $(CLOCK_FIX): $(ECO) $(call content,$(ROUTE_TCL) $(FLOW_DIR)/clock_fix.tcl $(FLO
 	$(call clock_fix_step,find); grep "^clock fix:" $(CLOCK_FIX_DIR)/find.log; \
 	[ $$status -eq 0 ] && { $(call clock_fix_step,def); }; \
 	if [ $$status -eq 0 ] && [ -s $(CLOCK_FIX_DIR)/moves.txt ]; then \
-	  $(PYTHON) $(FLOW_DIR)/clock_fix_def.py scratch $(CLOCK_FIX_DIR)/moved.def $(CLOCK_FIX_DIR)/scratch.def \
-	    $$(cat $(CLOCK_FIX_DIR)/changed.txt) || status=1; \
-	  [ $$status -eq 0 ] && { $(call clock_fix_step,scratch); }; \
-	  grep "Number of violations" $(CLOCK_FIX_DIR)/scratch.log | tail -n 1; \
-	  [ $$status -eq 0 ] && [ -f $(CLOCK_FIX_DIR)/route_drc.rpt ] && [ ! -s $(CLOCK_FIX_DIR)/route_drc.rpt ] || status=1; \
-	  [ $$status -eq 0 ] && { $(PYTHON) $(FLOW_DIR)/clock_fix_def.py ops $(CLOCK_FIX_DIR)/scratch_routed.def \
-	    $(CLOCK_FIX_DIR)/ops.txt $$(cat $(CLOCK_FIX_DIR)/changed.txt) || status=1; }; \
+	  : > $(CLOCK_FIX_DIR)/neighbours.txt; round=1; \
+	  while [ $$status -eq 0 ]; do \
+	    echo "clock_fix round $$round: neighbours $$(tr '\n' ' ' < $(CLOCK_FIX_DIR)/neighbours.txt)"; \
+	    $(PYTHON) $(FLOW_DIR)/clock_fix_def.py scratch $(CLOCK_FIX_DIR)/moved.def $(CLOCK_FIX_DIR)/scratch.def \
+	      $(CLOCK_FIX_DIR)/neighbours.txt $$(cat $(CLOCK_FIX_DIR)/changed.txt) || status=1; \
+	    [ $$status -eq 0 ] && { $(call clock_fix_step,scratch); }; \
+	    cp $(CLOCK_FIX_DIR)/scratch.log $(CLOCK_FIX_DIR)/scratch.$$round.log; \
+	    grep "Number of violations" $(CLOCK_FIX_DIR)/scratch.log | tail -n 1; \
+	    [ $$status -eq 0 ] && { $(PYTHON) $(FLOW_DIR)/clock_fix_def.py markers $(CLOCK_FIX_DIR)/route_drc.rpt - \
+	      $$(cat $(CLOCK_FIX_DIR)/changed.txt) || status=1; }; \
+	    [ $$status -eq 0 ] && { $(PYTHON) $(FLOW_DIR)/clock_fix_def.py ops $(CLOCK_FIX_DIR)/scratch_routed.def \
+	      $(CLOCK_FIX_DIR)/ops.txt $$(cat $(CLOCK_FIX_DIR)/changed.txt) || status=1; }; \
+	    [ $$status -eq 0 ] && { $(call clock_fix_step,splice); grep "^clock fix:" $(CLOCK_FIX_DIR)/splice.log; }; \
+	    [ $$status -eq 0 ] && { $(call clock_fix_step,rules); grep "^clock fix:" $(CLOCK_FIX_DIR)/rules.log; }; \
+	    [ $$status -eq 0 ] || break; \
+	    cp $(CLOCK_FIX_DIR)/route_check.rpt $(CLOCK_FIX_DIR)/route_check.$$round.rpt; \
+	    $(PYTHON) $(FLOW_DIR)/clock_fix_def.py markers $(CLOCK_FIX_DIR)/route_check.rpt $(CLOCK_FIX_DIR)/neighbours.txt \
+	      $$(cat $(CLOCK_FIX_DIR)/changed.txt); code=$$?; \
+	    [ $$code -eq 0 ] && break; \
+	    [ $$code -eq 3 ] && [ $$round -lt 3 ] || status=1; \
+	    round=$$((round + 1)); \
+	  done; \
+	else \
+	  [ $$status -eq 0 ] && { $(call clock_fix_step,splice); }; \
 	fi; \
-	[ $$status -eq 0 ] && { $(call clock_fix_step,splice); grep "^clock fix:" $(CLOCK_FIX_DIR)/splice.log; }; \
 	[ $$status -eq 0 ] && { $(call clock_fix_step,check); grep "^clock fix:" $(CLOCK_FIX_DIR)/check.log; }; \
 	rm -f $(CLOCK_FIX_DIR)/*.def $(CLOCK_FIX_DIR)/*.spef; \
 	[ $$status -eq 0 ] || rm -f $(CLOCK_FIX_DIR)/clock_fix.odb; \
