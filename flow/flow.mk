@@ -171,7 +171,8 @@ $(ROUTE_FIX): $(ECO) $(call content,$(ROUTE_TCL) $(FLOW_DIR)/route_fix.tcl)
 # other nets that a violation there names are kept regular (neighbours.txt) in the next
 # round's scratch copy, three rounds at most. The stage fails if a violation of the scratch
 # route names a changed net, if one of the rule check is left after the third round, or if a
-# register clock pin is still over the limit.
+# register clock pin is still over the limit. The copy of an unchanged database keeps the
+# input's date, so the output is touched: else make found the stage out of date on every run.
 CLOCK_FIX_DIR := $(FLOW_BUILD)/clock_fix
 clock_fix_step = CLOCK_FIX_STEP=$(1) STAGE_DIR=$(CLOCK_FIX_DIR) INPUT=$(ECO) $(OPENROAD) $(FLOW_DIR)/clock_fix.tcl \
 	> $(CLOCK_FIX_DIR)/$(1).log 2>&1 || status=1
@@ -210,6 +211,7 @@ $(CLOCK_FIX): $(ECO) $(call content,$(ROUTE_TCL) $(FLOW_DIR)/clock_fix.tcl $(FLO
 	[ $$status -eq 0 ] && { $(call clock_fix_step,check); grep "^clock fix:" $(CLOCK_FIX_DIR)/check.log; }; \
 	rm -f $(CLOCK_FIX_DIR)/*.def $(CLOCK_FIX_DIR)/*.spef; \
 	[ $$status -eq 0 ] || rm -f $(CLOCK_FIX_DIR)/clock_fix.odb; \
+	[ $$status -eq 0 ] && touch $(CLOCK_FIX_DIR)/clock_fix.odb; \
 	echo "clock_fix $$(( $$(date +%s) - start )) s exit $$status" >> $(TIMES); exit $$status
 
 FINAL_INPUT := $(CLOCK_FIX)
