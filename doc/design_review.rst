@@ -439,7 +439,8 @@ runs.
        also drives tree buffers, onto the nearest leaf net of the same
        branch. The two nets are routed again in a scratch copy in which every
        other routed net is special and so fixed, and their wiring is spliced
-       into the database. The stage fails if a pin is still over the limit.
+       into the database (with the router's rule check on the result since
+       C14). The stage fails if a pin is still over the limit.
        On the final drop the pin is at 18.7 ps on ``clknet_leaf_134_clk_regs``,
        with 0 of 23,507 pins over the limit. Given the unfixed database, the
        stage's check fails (77.11 ps). On the base the stage times 22,966 pins,
@@ -453,10 +454,19 @@ runs.
        which the clock_fix stage routed again, and ``net4293`` at (4.419,
        204.180) um. The stage's scratch route, in which every other routed net
        is special wiring, had reported 0 violations, and the stage's check
-       looks at clock slew only.
+       looked at clock slew only. Against special wiring the router checks few
+       of its rules: the router's rule check over a DEF of that database with
+       the other nets special found 0 violations, and with them regular and
+       FIXED the corner spacing.
      - serious
-     - Open. Route the changed nets with their neighbours left as regular
-       routed nets, or add the router's rule check on the changed nets to the
-       stage's check, then run sign-off in full again. The row stands in
-       signoff/pending.
-     - Run record: final drop, clock fix and sign-off.
+     - The clock_fix stage runs the router's rule check over the changed nets'
+       wiring on the spliced database (step rules). A violation there that
+       names a changed net makes the other nets it names regular with FIXED
+       wiring in the next round's scratch copy, three rounds at most, and the
+       stage fails if one is left. On the final drop round 1 found the corner
+       spacing with ``net4293`` and round 2 none (78 violations in the box,
+       the same 78 as on the eco database before the stage). Given the first
+       form's database the check fails (status 3). Sign-off's routing check
+       on the new database: see the run record.
+     - Run record: final drop, clock fix with the router's rule check, and
+       sign-off.

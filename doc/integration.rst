@@ -375,8 +375,10 @@ VARIANT=final handoff`` wrote every view again from the fixed database. Its
 second sign-off run passed clocks (worst clock slew 30.96 ps) and 27 other
 groups, and failed routing on one corner-spacing violation on the leaf net that
 the stage routed again (run record: final drop, clock fix and sign-off; design
-review C14). The final drop's views are therefore not delivered, and they will
-change with the fix of that net.
+review C14). The stage now checks its result with the router's rule check and
+routes that net clear of its neighbour, and the views were written again from
+the new database (run record: final drop, clock fix with the router's rule
+check, and sign-off). They are not delivered until its sign-off run passes.
 
 Three weaknesses of the views are known. The base's own timing report in
 shift mode at FF reads -0.8 ps (TNS -1.5 ps) on three port inputs

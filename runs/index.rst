@@ -260,3 +260,12 @@ stage says otherwise. Overflow and DRC are given once routing has run.
      - none
      - SIGNOFF FAIL on routing alone: 1 corner-spacing violation on M3 on the re-routed leaf net (design review C14); clocks 16 of 16, worst clock slew 30.96 ps at TT (77.1 before the fix); 28 groups pass
      - 22,824 um2 of cells, 56.9% with macros
+   * - final drop, clock fix with the router's rule check, and full sign-off (record: final drop, clock fix with the router's rule check, and sign-off)
+     - 5d7e691 with the final drop's patch
+     - clock_fix stage of 8b4e5be (two rounds, rule check clean on the changed nets) on the routed final drop, fill and GDS; ``signoff run --only routing``; full ``signoff run --record`` started at 9b8c03d; hand-off views and own checks
+     - +8.7 (flow's extraction)
+     - 0
+     - +1.4
+     - none
+     - routing 5 of 5 in the partial run; full sign-off not ended
+     - 22,824 um2 of cells, 56.9% with macros

@@ -22,20 +22,23 @@ Release 1.0 has not been made: the final drop is not signed off yet.
   started at commit 5dcb212). It is built from the RTL frozen at commit 5d7e691
   in the outline fixed for both revisions (die 194.724 by 271.08 um,
   52,785.8 um2; specification, Outline), with the flow of 3fe444e.
-- The final drop: SIGNOFF FAIL on routing alone (runs/, final drop, clock fix
-  and sign-off; 18,853 s, started at commit 6f7af0c). 28 groups pass, among
-  them frozen (pins, pin order and outline unchanged against the routed base)
-  and clocks, whose one failing pin of the run before (77.1 ps of clock slew at
-  TT against 60, design review C13) the clock_fix stage mended: the worst clock
-  slew is now 30.96 ps. The routing check found one violation, a corner spacing
-  on M3 between `clknet_leaf_134_clk_regs`, which that stage routed again, and
-  `net4293` at (4.419, 204.180) um (design review C14). The scratch route
-  reported no violation there, and the stage's own check does not run the
-  router's rule check. The miss stands in signoff/pending.
+- The final drop is not signed off. Its last complete sign-off run gave
+  SIGNOFF FAIL on routing alone (runs/, final drop, clock fix and sign-off;
+  18,853 s, started at commit 6f7af0c): 28 groups passed, among them frozen
+  and clocks (worst clock slew 30.96 ps at TT, 77.1 ps before the clock fix,
+  design review C13), and the routing check found one corner spacing on M3
+  between `clknet_leaf_134_clk_regs`, which the clock_fix stage routed again,
+  and `net4293` (design review C14). The stage now runs the router's rule
+  check on its result and routes again with the nets that a violation names
+  kept regular. On the final drop its second round left no violation on the
+  changed nets, and `signoff run --only routing` on the new database passed
+  routing 5 of 5 (a partial run, not a sign-off). Its full sign-off run
+  started at commit 9b8c03d and has not ended (runs/, final drop, clock fix
+  with the router's rule check, and sign-off). signoff/pending is empty.
 
 `make handoff` has written every hand-off view of both revisions (Capim-TD
-integration, Views). The final drop's views come from the database with the
-routing miss, so they are not delivered. The own checks pass on both.
+integration, Views), the final drop's from the new database. They are not
+delivered until its sign-off run passes. The own checks pass on both.
 
 Closed: the base's sign-off, the frozen outline and pin placement (the final
 drop's frozen items pass), the final drop's clock slew, and design review rows
@@ -43,10 +46,7 @@ C10, C12 and C13.
 
 Open, each with its reason:
 
-- The final drop's routing miss (design review C14). The fix is to route the
-  leaf net again with its neighbours as regular routed nets, or with the
-  router's rule check on the changed nets in the stage, then a full sign-off
-  run (about 5 h 15 min).
+- The final drop's sign-off: its full run on the new database has not ended.
 - `make signoff` has not run in one go from a clean clone. It needs about 11
   hours per revision on this machine (about 6.5 to GDS, 5 of them the detailed
   route, and about 5 for sign-off). Both revisions' figures come from `make gds`
@@ -104,7 +104,7 @@ the final drop's at commit 6f7af0c, both on databases of the flow of 3fe444e
 | rtl check of the routed netlist | every register | 23,511 of 23,511 (sign-off) | 24,045 of 24,052; 7 on random runs (sign-off) |
 | equivalence, gate-level simulation | pass | equiv 6 of 6, gatesim 24 of 24 (sign-off) | equiv 6 of 6, gatesim 24 of 24 (sign-off) |
 | own checks | all pass | scan flush (16 chains, longest 1,527), xcheck, Vt mix (SLVT 0.0%), utilization, clock skew (22.7 and 15.2 ps), logic sources (runs/, base with long wires bounded, detailed route, ECO and own checks; flow of 3fe444e) | scan flush (16 chains, longest 1,563), xcheck, Vt mix (SLVT 0.08%), utilization, clock skew, logic sources (runs/, final drop, clock fix and sign-off) |
-| detailed routing | clean, in memory | 0 violations in 5 h 6 min on 14 threads, peak 47.8 GB (design review C6) | 0 violations in 6 h 48 min, 12 GB swapped; clock fix: 0 violations in 1 min on the scratch copy |
+| detailed routing | clean, in memory | 0 violations in 5 h 6 min on 14 threads, peak 47.8 GB (design review C6) | 0 violations in 6 h 48 min, 12 GB swapped; clock fix: two rounds of about a minute on the scratch copy, then no rule check violation on the changed nets (runs/, final drop, clock fix with the router's rule check) |
 | hand-off views | every view from the signed-off database | all written, exit 0 (runs/, base with long wires bounded, sign-off run, hand-off views and router probe) | all written, exit 0, from the database with the routing miss, so not delivered (runs/, final drop, clock fix and sign-off) |
 | protocol models | no error | both pass (`make model`) | the same models cover the final drop's protocols (specification) |
 
@@ -126,7 +126,7 @@ of OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` installs rumur from Debia
 | `make model` | the two Murphi models and the throughput model |
 | `make place` | synthesis, floorplan, grid, taps, scan, placement and the timing report |
 | `make route` | clock-gate copies, the tree, scan chains stitched again by leaf clock net, bank clocks, hold repair in both modes, global and detailed routing, the post-route ECO on extracted parasitics (cells swapped to a same-layout SLVT or RVT twin, no wire changed), the clock fix, fill and GDS |
-| `make clock_fix` | after the ECO, in the chain to GDS: a register clock pin over sign-off's clock slew limit at typical, on a net that also drives tree buffers, moves onto the nearest leaf net; the two nets are routed again on a scratch copy where every other net is fixed, and their wiring goes into the database; with no such pin the database goes on unchanged (design review C13) |
+| `make clock_fix` | after the ECO, in the chain to GDS: a register clock pin over sign-off's clock slew limit at typical, on a net that also drives tree buffers, moves onto the nearest leaf net; the two nets are routed again on a scratch copy where every other net is fixed, and their wiring goes into the database. The router's rule check on the result must name no changed net: the nets that a violation names stay regular in the next round's copy, three rounds at most. With no such pin the database goes on unchanged (design review C13 and C14) |
 | `make route_fix` | after the ECO: a buffer for each pin still over a slew or capacitance limit, and only the changed nets routed again; not yet in the chain to GDS (design review C10) |
 | `make bumps` | checks that the committed bump feed points match the power grid |
 | `make checks` | the project's own checks on the final database: scan flush, four-state reset check, Vt mix, utilization, clock skew, and on the placed databases that the scan stitches keep every logic source (each has a `-test` target that feeds it a bad input) |
