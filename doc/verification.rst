@@ -206,6 +206,10 @@ of CI.
        read in that sender (the second rule), and the sender proofs' whole
        assumption on the lanes holds.
      - k-induction, depth 2, proved in 189 s
+   * - ``tb/lane_rules_final.sby``, ``tb/lane_rules_final_props.sv``
+     - The first lane proof on the final drop's ``ctd_alloc`` and
+       ``ctd_place``, in five tasks (see below).
+     - PDR and k-induction, every task proved, 888 s in all
 
 The sender proofs leave the lanes free except for rules of the allocator and
 the cluster choice, assumed in every cycle outside reset:
@@ -265,11 +269,70 @@ proof, which reads the same RTL under the same lane rules.
 The allocator proof and both sender proofs also pass on the final drop's
 sources from ``make final-src``, run through copies of the scripts that read
 its ``rtl`` files. They took 7 s, 413 s and 56 s. Of the two lane proofs, the
-busy proof passed there in 846 s, and the first lane proof is undecided on the
-final drop: its induction step had not ended after 1 h 50 min and was stopped.
-Run again with PDR (``abc pdr`` in place of the induction engine, the same
-script otherwise), it proved none of the properties and was stopped at its
-4-hour time-out. The busy proof on the final drop rests on that undecided proof.
+busy proof passed there in 846 s. The first lane proof as written for the base
+is undecided on the final drop. Its induction step had not ended after 1 h
+50 min and was stopped, and with PDR (``abc pdr``) it proved none of the
+properties in 4 hours.
+
+The cause is the occupancy-weighted choice. ``ctd_place`` ranks the clusters
+with a table of 120 compares of the outstanding counts (``pair_table``), with
+the recent flags and the pointer on top, and the lanes of one dispatch get
+distinct clusters only because that table is a consistent order. The base's
+rotation needed no such argument. The solver has to find transitivity over
+560 triples of clusters and a "first cluster" argument over the rank trees
+inside the induction step. We prove those facts on ``ctd_place`` alone in
+stages, and the lane proof then cuts ``pair_table`` and ``recent`` to free
+values and assumes them (``tb/lane_rules_final.sby``,
+``tb/lane_rules_final_props.sv``). The real table and flags are among the
+free values, and the facts assumed hold for them, so the cut only adds
+behaviour. Each stage asserts its own lemmas and assumes only those of the
+stages before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 20 20
+
+   * - task
+     - property
+     - engine
+     - result
+   * - weights
+     - the table built from any counts and threshold is a strict weak order,
+       one assertion per triple
+     - PDR
+     - proved in 53 s
+   * - order
+     - the registered table keeps that order, and the cluster order
+       (``precedes``) is transitive
+     - k-induction, depth 1
+     - proved in 243 s
+   * - rank
+     - with the table and flags cut, an eligible cluster ranks above every
+       eligible cluster ahead of it
+     - PDR
+     - proved in 41 s
+   * - choice
+     - with them cut, each lane hits exactly one cluster when enough are
+       eligible, and the lanes of a dispatch get distinct clusters
+     - k-induction, depth 1
+     - proved in 83 s
+   * - prove
+     - the lane rules and lemmas of ``tb/lane_rules_props.sv``, unchanged, on
+       ``ctd_alloc`` and the cut ``ctd_place``
+     - k-induction, depth 2
+     - proved in 468 s
+
+The whole claim follows from the five results together. That last step is an
+argument over the tasks, and no single run checks it. The bad tasks of the
+base script, with the sed lines moved to the final drop's ``ctd_alloc``
+(lines 430, 588 and 572), fail as they do on the base: the order rule in step 6, the lane rule in step 8 and the mark rule in step 6. A copy of
+``ctd_place`` that orders every two clusters of different weight by cluster
+number fails the weights lemma in step 2 of a bounded check (weights_bad), and
+a cover under the prove task's cuts and assumptions reaches a three-lane
+dispatch in step 5. Only ``LANES`` 3 and the west clusters are checked,
+as on the base. The busy proof on the final drop (846 s, above) takes the
+rules and lemmas of the first lane proof as proved, and the prove task now
+proves exactly those on the final drop. The busy proof was not run again.
 
 Each proof was seen to fail on a property that does not hold. With the second
 condition of the first proof taken over every pair of positions, PDR finds the

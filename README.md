@@ -59,10 +59,13 @@ Open, each with its reason:
   to 4,194,304 only.
 - The final drop's rtl check proves 24,045 of its 24,052 registers. The other 7
   (`u_place.recent`) rest on random runs.
-- The first lane proof is undecided on the final drop: its k-induction was
-  stopped after 1 h 50 min, and PDR (`abc pdr`) proved none of its properties
-  in 4 h. The busy proof there rests on it (Capim-TD verification, Formal
-  proofs).
+- The first lane proof on the final drop is proved in five tasks
+  (`tb/lane_rules_final.sby`, every task proved, 888 s in all): four prove the
+  cluster order of the occupancy-weighted choice on `ctd_place` alone, and the
+  last proves the lane rules with that order's table cut to free values and
+  the stage facts assumed. That the tasks together give the whole claim is an
+  argument, which no single run checks (Capim-TD verification, Formal proofs).
+  The first lane proof as written for the base is still undecided there.
 - The hand-off's own IR reports read over 2% at the flow's default activity
   (base 2.15% and 2.20%, final drop 2.29% and 2.31%). Sign-off's figures at the
   workload's power are 1.72% and 1.68% for the base and 1.74% and 1.68% for the
