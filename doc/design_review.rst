@@ -466,7 +466,8 @@ runs.
        stage fails if one is left. On the final drop round 1 found the corner
        spacing with ``net4293`` and round 2 none (78 violations in the box,
        the same 78 as on the eco database before the stage). Given the first
-       form's database the check fails (status 3). Sign-off's routing check
-       on the new database: see the run record.
+       form's database the check fails (status 3). The final drop's full
+       sign-off run on the new database passed routing 5 of 5 and gave
+       SIGNOFF PASS.
      - Run record: final drop, clock fix with the router's rule check, and
        sign-off.

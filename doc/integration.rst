@@ -363,22 +363,19 @@ flow's own analysis at default activity. The figures that count against the
 limits are sign-off's, from its own extraction and workload power, under
 ``build/signoff/<variant>/`` (``timing/``, ``ir/`` and ``parasitics/``).
 
-The base is signed off. Its full sign-off run gave SIGNOFF PASS (setup
+Both revisions are signed off, and their views above come from the
+signed-off databases. The base's full sign-off run gave SIGNOFF PASS (setup
 +14.42 ps at SS, hold +1.62 ps at FF, in both modes, IR drop 1.72% on VDD and
-1.68% on VSS), and its views above come from that database (run records:
-base with long wires bounded, sign-off run, hand-off views and router probe;
-both revisions, sign-off runs and the final drop's hand-off views). The final
-drop is not signed off. Its first sign-off run failed on one clock pin (a port
-register of ``cmp1`` at 77.1 ps of clock slew at TT, against 60 ps). The
-flow's clock_fix stage moved that pin onto a leaf net of the tree, and ``make
-VARIANT=final handoff`` wrote every view again from the fixed database. Its
-second sign-off run passed clocks (worst clock slew 30.96 ps) and 27 other
-groups, and failed routing on one corner-spacing violation on the leaf net that
-the stage routed again (run record: final drop, clock fix and sign-off; design
-review C14). The stage now checks its result with the router's rule check and
-routes that net clear of its neighbour, and the views were written again from
-the new database (run record: final drop, clock fix with the router's rule
-check, and sign-off). They are not delivered until its sign-off run passes.
+1.68% on VSS; run records: base with long wires bounded, sign-off run, hand-off
+views and router probe; both revisions, sign-off runs and the final drop's
+hand-off views). The final drop's first sign-off run failed on one clock pin (a
+port register of ``cmp1`` at 77.1 ps of clock slew at TT, against 60 ps), which
+the flow's clock_fix stage moved onto a leaf net of the tree, and its second on
+one corner spacing on the net that the stage routed again (design review C13
+and C14). With the stage's rule check the third gave SIGNOFF PASS (setup
++8.68 ps, hold +1.39 ps, worst clock slew 30.96 ps, IR drop 1.74% and 1.68%),
+and ``make VARIANT=final handoff`` wrote every view from that database (run
+record: final drop, clock fix with the router's rule check, and sign-off).
 
 Three weaknesses of the views are known. The base's own timing report in
 shift mode at FF reads -0.8 ps (TNS -1.5 ps) on three port inputs

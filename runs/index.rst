@@ -263,9 +263,9 @@ stage says otherwise. Overflow and DRC are given once routing has run.
    * - final drop, clock fix with the router's rule check, and full sign-off (record: final drop, clock fix with the router's rule check, and sign-off)
      - 5d7e691 with the final drop's patch
      - clock_fix stage of 8b4e5be (two rounds, rule check clean on the changed nets) on the routed final drop, fill and GDS; ``signoff run --only routing``; full ``signoff run --record`` started at 9b8c03d; hand-off views and own checks
-     - +8.7 (flow's extraction)
+     - +8.68 (sign-off's extraction)
      - 0
-     - +1.4
+     - +1.39
      - none
-     - routing 5 of 5 in the partial run; full sign-off not ended
+     - SIGNOFF PASS, 29 groups in 20,530 s: routing 5 of 5 (0 router violations), clocks 16 of 16 (30.96 ps), drc 3 of 3, lvs 7 of 7, IR 1.74% and 1.68%
      - 22,824 um2 of cells, 56.9% with macros

@@ -13,45 +13,37 @@ choice).
 
 ![base in the frozen outline with long wires bounded, after detailed routing and the ECO, signal wires and fill left out](runs/base-newflow-routed.png)
 
-## Status
+## Release 1.0
 
-Release 1.0 has not been made: the final drop is not signed off yet.
+Release 1.0 is the commit tagged `v1.0`. Both revisions are signed off in the
+frozen outline (die 194.724 by 271.08 um, 52,785.8 um2; specification,
+Outline):
 
-- The base is signed off: SIGNOFF PASS, 28 groups passed (runs/, both
-  revisions, sign-off runs and the final drop's hand-off views; 18,142 s,
-  started at commit 5dcb212). It is built from the RTL frozen at commit 5d7e691
-  in the outline fixed for both revisions (die 194.724 by 271.08 um,
-  52,785.8 um2; specification, Outline), with the flow of 3fe444e.
-- The final drop is not signed off. Its last complete sign-off run gave
-  SIGNOFF FAIL on routing alone (runs/, final drop, clock fix and sign-off;
-  18,853 s, started at commit 6f7af0c): 28 groups passed, among them frozen
-  and clocks (worst clock slew 30.96 ps at TT, 77.1 ps before the clock fix,
-  design review C13), and the routing check found one corner spacing on M3
-  between `clknet_leaf_134_clk_regs`, which the clock_fix stage routed again,
-  and `net4293` (design review C14). The stage now runs the router's rule
-  check on its result and routes again with the nets that a violation names
-  kept regular. On the final drop its second round left no violation on the
-  changed nets, and `signoff run --only routing` on the new database passed
-  routing 5 of 5 (a partial run, not a sign-off). Its full sign-off run
-  started at commit 9b8c03d and has not ended (runs/, final drop, clock fix
-  with the router's rule check, and sign-off). signoff/pending is empty.
+- The base: SIGNOFF PASS, 28 groups passed (runs/, both revisions, sign-off
+  runs and the final drop's hand-off views; 18,142 s, started at commit
+  5dcb212). It is built from the RTL frozen at commit 5d7e691 with the flow of
+  3fe444e.
+- The final drop: SIGNOFF PASS, 29 groups passed (runs/, final drop,
+  clock fix with the router's rule check, and sign-off; 20,530 s, started at
+  commit 9b8c03d). It is built from the base's RTL with the patches in eco/ and
+  the same flow, then the clock_fix stage of 8b4e5be (design review C13 and
+  C14). Its frozen items hold pins, pin order and outline to the routed base
+  (3 of 3).
 
-`make handoff` has written every hand-off view of both revisions (Capim-TD
-integration, Views), the final drop's from the new database. They are not
-delivered until its sign-off run passes. The own checks pass on both.
+`make handoff` has written every hand-off view of both revisions from the
+signed-off databases (Capim-TD integration, Views), and the own checks pass on
+both.
 
-Closed: the base's sign-off, the frozen outline and pin placement (the final
-drop's frozen items pass), the final drop's clock slew, and design review rows
-C10, C12 and C13.
+Closed: both revisions' sign-off, the frozen outline and pin placement, the
+hand-off views, and design review rows C10, C12, C13 and C14.
 
 Open, each with its reason:
 
-- The final drop's sign-off: its full run on the new database has not ended.
 - `make signoff` has not run in one go from a clean clone. It needs about 11
   hours per revision on this machine (about 6.5 to GDS, 5 of them the detailed
   route, and about 5 for sign-off). Both revisions' figures come from `make gds`
   and `signoff run` in one clean clone, resumed by the stages' content stamps.
-  `signoff run --release` has not been run.
+  `signoff run --release` has not been run. Both pending lists are empty.
 - Design review C6: detailed routing peaks at 47.8 GB on a 47 GB machine, and
   the final drop swapped 12 GB.
 - Design review C11: a header `task_count` of 8,388,577 or more wraps the
@@ -82,12 +74,13 @@ Open, each with its reason:
 
 Each figure names its run (runs/ holds the record) and commit. "Sign-off" is the
 revision's full `signoff run --record`: the base's started at commit 5dcb212,
-the final drop's at commit 6f7af0c, both on databases of the flow of 3fe444e
-(the final drop's with the clock_fix stage of be712e0).
+the final drop's at commit 9b8c03d, both on databases of the flow of 3fe444e
+(the final drop's with the clock_fix stage of 8b4e5be). The final drop's record
+is runs/, final drop, clock fix with the router's rule check, and sign-off.
 
 | target | specification | base | final drop |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 groups, 18,142 s (sign-off) | SIGNOFF FAIL on routing alone: 1 corner-spacing violation (design review C14); 28 groups pass, 18,853 s (sign-off) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 groups, 18,142 s (sign-off) | SIGNOFF PASS, 29 groups, 20,530 s (sign-off) |
 | throughput, mixed-count workload | at least 875 per lane per kcycle | 930.67 (sign-off, goals); bench `workload` 930.7, commit 6e0a6d7 | 924.67 (sign-off, goals); bench 924.7, commit ea824ac |
 | latency, result to first batch | at most 12 cycles | 12 (sign-off, goals) | 12 (sign-off, goals) |
 | bench runs | 12 runs, under 40 s | 12 pass, 5.4 s (`signoff run --only bench`, commit 6e0a6d7) | 12 pass, 2,774 batches per kcycle at `LANES` 3 (sign-off, bench) |
@@ -95,20 +88,20 @@ the final drop's at commit 6f7af0c, both on databases of the flow of 3fe444e
 | mutants | 26 of 30, 14 of 20 in control | 27 and 20; the survivor proved unobservable (runs/, mutant tests; bench of commit 1a3e5c6) | 93.3% and 100% (sign-off) |
 | logic cells | at most 144,000 | 109,012 (124,032 synthesized) (sign-off, size) | 122,641 (139,172 synthesized) (sign-off, size) |
 | die area | 52,700 to 52,800 um2 | 52,785.8 um2 (floorplan, frozen outline, commit 897e472) | the same outline: frozen 3 of 3 against the routed base (sign-off) |
-| utilization, routed | about 52% (base), near 56% (final drop) | 53.5% (`make utilization`; runs/, base with long wires bounded, detailed route, ECO and own checks) | 56.9% (`make utilization`; runs/, final drop, clock fix and sign-off) |
+| utilization, routed | about 52% (base), near 56% (final drop) | 53.5% (`make utilization`; runs/, base with long wires bounded, detailed route, ECO and own checks) | 56.9% (`make utilization`; runs/, final drop, clock fix with the router's rule check) |
 | setup at SS, hold at FF, extracted | no miss | +14.42 ps, +1.62 ps, both modes (sign-off) | +8.68 ps, +1.39 ps, both modes (sign-off) |
 | slew, capacitance | within Liberty's and the SDC's limits | worst slew 303 ps (limit 320), capacitance 19.96 fF (limit 23.04) (sign-off) | electrical 13 of 13, no pin over a limit (sign-off) |
 | clock slew at TT | at most 60 ps | 34.1 ps (sign-off) | 30.96 ps (sign-off); 77.1 ps before the clock fix (design review C13) |
 | port registers from the mean clock arrival | within 53.3 ps at every corner | 24.3 ps (SS), 18.7 ps (FF) (sign-off) | 29.5 ps (sign-off, the larger of the corners); `make clock-skew` 24.9 and 21.0 ps |
 | timing audit | every endpoint timed, each exception with a reason | 99,370 endpoints, 18 exceptions, 252 excepted endpoints (sign-off) | 101,520 endpoints, 18 exceptions, 256 excepted endpoints (sign-off) |
-| DRC, LVS, routing | clean | drc 3 of 3, lvs 7 of 7, routing 5 of 5 (0 opens of 142,749 nets) (sign-off) | drc 3 of 3, lvs 7 of 7; routing 4 of 5: 1 corner-spacing violation on M3 (sign-off) |
+| DRC, LVS, routing | clean | drc 3 of 3, lvs 7 of 7, routing 5 of 5 (0 opens of 142,749 nets) (sign-off) | drc 3 of 3, lvs 7 of 7, routing 5 of 5 (0 router violations) (sign-off); 1 corner spacing in the run before the rule check (design review C14) |
 | static IR drop | at most 2% per rail | 1.72% VDD, 1.68% VSS (sign-off) | 1.74% VDD, 1.68% VSS (sign-off) |
 | power over the workload at TT | reported | 159.3 mW (sign-off) | 160.4 mW (sign-off) |
 | rtl check of the routed netlist | every register | 23,511 of 23,511 (sign-off) | 24,045 of 24,052; 7 on random runs (sign-off) |
 | equivalence, gate-level simulation | pass | equiv 6 of 6, gatesim 24 of 24 (sign-off) | equiv 6 of 6, gatesim 24 of 24 (sign-off) |
-| own checks | all pass | scan flush (16 chains, longest 1,527), xcheck, Vt mix (SLVT 0.0%), utilization, clock skew (22.7 and 15.2 ps), logic sources (runs/, base with long wires bounded, detailed route, ECO and own checks; flow of 3fe444e) | scan flush (16 chains, longest 1,563), xcheck, Vt mix (SLVT 0.08%), utilization, clock skew, logic sources (runs/, final drop, clock fix and sign-off) |
+| own checks | all pass | scan flush (16 chains, longest 1,527), xcheck, Vt mix (SLVT 0.0%), utilization, clock skew (22.7 and 15.2 ps), logic sources (runs/, base with long wires bounded, detailed route, ECO and own checks; flow of 3fe444e) | scan flush (16 chains, longest 1,563), xcheck, Vt mix (SLVT 0.08%), utilization, clock skew (24.9 and 21.0 ps), logic sources (runs/, final drop, clock fix with the router's rule check) |
 | detailed routing | clean, in memory | 0 violations in 5 h 6 min on 14 threads, peak 47.8 GB (design review C6) | 0 violations in 6 h 48 min, 12 GB swapped; clock fix: two rounds of about a minute on the scratch copy, then no rule check violation on the changed nets (runs/, final drop, clock fix with the router's rule check) |
-| hand-off views | every view from the signed-off database | all written, exit 0 (runs/, base with long wires bounded, sign-off run, hand-off views and router probe) | all written, exit 0, from the database with the routing miss, so not delivered (runs/, final drop, clock fix and sign-off) |
+| hand-off views | every view from the signed-off database | all written, exit 0 (runs/, base with long wires bounded, sign-off run, hand-off views and router probe) | all written, exit 0, from the signed-off database (runs/, final drop, clock fix with the router's rule check) |
 | protocol models | no error | both pass (`make model`) | the same models cover the final drop's protocols (specification) |
 
 The first full pass was routed from the RTL of commit 35f83a0, one change before
