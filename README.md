@@ -15,7 +15,7 @@ choice).
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Both revisions are signed off in the
+Release 1.0 is commit c7b042c (tag `v1.0`). Both revisions are signed off in the
 frozen outline (die 194.724 by 271.08 um, 52,785.8 um2; specification,
 Outline):
 
