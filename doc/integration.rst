@@ -363,8 +363,9 @@ flow's own analysis at default activity. The figures that count against the
 limits are sign-off's, from its own extraction and workload power, under
 ``build/signoff/<variant>/`` (``timing/``, ``ir/`` and ``parasitics/``).
 
-Both revisions are signed off, and their views above come from the
-signed-off databases. The base's full sign-off run gave SIGNOFF PASS (setup
+Release 1.0 (commit c7b042c, tag ``v1.0``) delivers both revisions. Both are
+signed off, and their views above come from the signed-off databases, built by
+``make handoff`` and ``make VARIANT=final handoff`` from that commit's files. The base's full sign-off run gave SIGNOFF PASS (setup
 +14.42 ps at SS, hold +1.62 ps at FF, in both modes, IR drop 1.72% on VDD and
 1.68% on VSS; run records: base with long wires bounded, sign-off run, hand-off
 views and router probe; both revisions, sign-off runs and the final drop's
