@@ -399,14 +399,15 @@ runs.
        views and router probe.
    * - C11
      - A header's ``task_count`` field has 23 bits, but the allocator keeps a
-       group's batch count in 18. A count of 8,388,577 or more wraps it to
-       zero, so the group gets no batch, and nothing flags the header. The
-       interface allows counts up to 4,194,304 only, and the intake does not
-       check the limit.
+       group's batch count in 18, while the first cut takes its levels from
+       the 23-bit count. A count of 8,388,577 or more wraps the batch count at
+       262,144 batches, so the outcome depends on where the group sits in the
+       window, and nothing flags the header. The interface allows counts up to
+       4,194,304 only, and the intake does not check the limit.
      - minor
-     - Open. The behaviour is now stated in the Capim-TD interface, under
-       Export link. The base RTL is frozen, and the final drop adds no range
-       check either.
+     - Open. The Capim-TD interface, under Export link, states that what the
+       block does after such a result is not specified. The base RTL is
+       frozen, and the final drop adds no range check either.
      - Found by reading ``ctd_alloc`` while its lane rules were proved; no
        bench run drives such a count.
    * - C12

@@ -13,7 +13,7 @@ zero by the block and ignored on input. All counts and indices are unsigned.
 Ports
 -----
 
-``LANES`` (default 4, accepted 3 and 4) sets the number of batches the block can
+``LANES`` (default 3, accepted 3 and 4) sets the number of batches the block can
 dispatch per cycle. It changes no port.
 
 .. list-table::
@@ -88,7 +88,7 @@ Command link
 ------------
 
 Each transfer carries one draw record. The block keeps up to eight records
-ahead of the allocator.
+besides the one that the allocator is working on.
 
 .. list-table::
    :header-rows: 1
@@ -152,16 +152,15 @@ of the second beat otherwise. A ``payload_bytes`` value above 32 is taken as
 still used.
 
 A ``task_count`` above 4,194,304 is outside the export fabric's contract and
-is not checked. Counts up to 8,388,576 are still cut into the right number of
-batches, but a count of 8,388,577 or more wraps the allocator's 18-bit batch
-count to zero, so the group gets no batch. No status bit or error counter
-reports it.
+is not checked. What the block does after such a result is not specified.
 
 Results arrive out of order. The export fabric must keep to one rule: it
 delivers no result more than 255 sequence numbers ahead of the oldest result
 of the current draw stream that it has not delivered yet. The block holds the
-results in a window of 512 sequence numbers that starts at the next group the
-allocator needs (the head). Each header is classified by its distance
+results in a window of 512 sequence numbers that starts at the head. The head
+is the oldest group that the ring has not yet passed to the allocator. The
+allocator can hold groups beyond the one it is cutting, so the head cannot be
+seen at the ports. Each header is classified by its distance
 ``d = (seq - head) mod 65536``:
 
 .. list-table::
@@ -175,14 +174,18 @@ allocator needs (the head). Each header is classified by its distance
    * - ``d`` below 512, sequence already held
      - duplicate: dropped with its payload beats, ``STATUS.RESULT_ERROR`` set, ``RESULT_ERRORS`` counted
    * - ``d`` from 512 to 32,767
-     - ahead of the window: the header waits and ``exp_ready`` stays low until the head has moved to within 512
+     - ahead of the window: the header waits and ``exp_ready`` stays low until the head has moved to within 512.
+       The waiting header has been transferred, and the link can take one more beat behind it before
+       ``exp_ready`` falls.
    * - ``d`` of 32,768 or more
      - stale (behind the head): dropped with its payload beats, ``STATUS.RESULT_ERROR`` set, ``RESULT_ERRORS`` counted
 
 A waiting header cannot deadlock under the fabric's rule. The head only waits
 for a result that has not been delivered, and every result more than 255 ahead
-of it is then still undelivered as well. A header with tasks also waits while no payload slot is free. The 255-sequence
-rule keeps this from deadlocking: results beyond the oldest undelivered one hold
+of it is then still undelivered as well. A header with tasks that would be
+accepted also waits, in the same way, while no payload slot is free. Duplicate
+and stale results never wait. The 255-sequence rule keeps this from
+deadlocking: results beyond the oldest undelivered one hold
 at most 255 of the 256 slots. A result with ``task_count`` zero
 (a culled group) is accepted, makes no batch, holds no payload slot, and its
 payload beats are read and dropped.
@@ -271,7 +274,9 @@ Payload delivery follows these rules:
 
 Which cluster gets a batch is the block's choice. A cluster is eligible when it
 is enabled in ``CLUSTER_ENABLE``, holds a credit and has room in its port queue,
-and the batches of one cycle go to different eligible clusters. The two
+and the batches of one cycle go to different eligible clusters. Each port queue
+holds four batches. A batch counts against its cluster's room from its choice
+through the cycle in which it appears at the port. The two
 revisions take the eligible clusters in different orders.
 
 The base chooses round-robin, in the order 0 to 15. After a core reset the
@@ -458,6 +463,8 @@ Record ``i`` is ``ras_data[64i+63:64i]``. Valid records fill a beat from record
 A beat is sent as soon as one record is ready, so a beat may hold fewer than
 four records. ``ras_ready`` may be low for any number of cycles. The block then
 stops retiring once its 16-record output queue is full, and completions wait.
+The beat held at the port is not part of the queue, so up to 20 records can be
+retired and not yet taken. A record with ``valid`` low is all zero.
 
 A batch retires when it leaves for the output queue. Its credit returns to the
 cluster of its record, and a record with ``last`` set frees its group's payload
@@ -467,10 +474,11 @@ APB registers
 -------------
 
 The APB completer follows the AMBA 3 APB protocol with wait states. Each access
-to a register passes into ``core_clk`` and back, so ``apb_pready`` rises three
-to six ``pclk`` cycles after the access phase starts. ``apb_paddr[1:0]`` is
-ignored. Addresses not listed answer with ``apb_pslverr`` high, read data zero
-and no effect. Writes to read-only registers have no effect and no error.
+to a register passes into ``core_clk`` and back, so an access has three to six
+wait states. ``apb_paddr[1:0]`` is ignored. Addresses not listed answer with
+``apb_pslverr`` high, read data zero and no effect. Writes to read-only
+registers have no effect and no error. Register bits that are not listed read
+zero, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -517,12 +525,13 @@ and no effect. Writes to read-only registers have no effect and no error.
      - ``DRAWS``
      - RO
      - 0
-     - draw records taken
+     - draw records transferred on the command link
    * - 0x024
      - ``RESULTS``
      - RO
      - 0
-     - results accepted, culled groups included
+     - results accepted, culled groups included. A result counts when it is
+       accepted, after any wait for the window or a payload slot.
    * - 0x028
      - ``BATCHES_ISSUED``
      - RO
@@ -542,7 +551,8 @@ and no effect. Writes to read-only registers have no effect and no error.
      - ``RESULT_ERRORS``
      - RO
      - 0
-     - duplicate and stale results, and lengths above 32
+     - duplicate and stale results, and lengths above 32. A duplicate or stale
+       result with ``payload_bytes`` above 32 counts twice.
    * - 0x040 + 4n
      - ``CREDIT<n>``
      - RO
@@ -599,7 +609,10 @@ cycles after the pin changes.
        output queue, configuration registers and counters. While the core
        logic is in reset ``cmd_ready``, ``exp_ready`` and every
        ``cmp<n>_ready`` are low and ``clu<n>_valid`` and ``ras_valid`` are low. An APB access during a core
-       reset ends with ``apb_pslverr`` high and has no effect.
+       reset ends with ``apb_pslverr`` high and has no effect. An access in
+       progress when ``rst_n`` falls ends normally if the core answered it
+       before its logic entered reset, and otherwise with ``apb_pslverr`` high.
+       Either way the reset leaves no effect of it.
    * - ``presetn`` alone
      - 4 ``pclk`` cycles
      - The APB completer returns to idle, and ``apb_pready`` is low while it is in

@@ -9,8 +9,7 @@ range in the draw's mesh-task index space, cuts the ranges into batches of up to
 order, and the block releases them to the raster front end in batch order.
 
 The block is ``capim_td``, one flat level in ASAP7, clocked at 937.5 MHz
-(``core_clk``, 1066.6 ps), with 16 SRAM macros and about 48,000 placed
-instances. It comes in two revisions that share the outline, the pins and the
+(``core_clk``, 1066.6 ps), with 16 SRAM macros. It comes in two revisions that share the outline, the pins and the
 targets: ``base``, with round-robin cluster choice, and ``final``, with the
 occupancy-weighted choice of the final RTL drop.
 

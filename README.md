@@ -47,8 +47,9 @@ Open, each with its reason:
 - Design review C6: detailed routing peaks at 47.8 GB on a 47 GB machine, and
   the final drop swapped 12 GB.
 - Design review C11: a header `task_count` of 8,388,577 or more wraps the
-  allocator's 18-bit count, and nothing flags it. The interface allows counts up
-  to 4,194,304 only.
+  allocator's 18-bit batch count, and nothing flags it. The interface allows
+  counts up to 4,194,304 only and does not specify what the block does after
+  a larger one.
 - The final drop's rtl check proves 24,045 of its 24,052 registers. The other 7
   (`u_place.recent`) rest on random runs.
 - The first lane proof on the final drop is proved in five tasks
