@@ -357,7 +357,20 @@ The views are written from the functional SDC without its port driving cells,
 or the model would count the clock port's driver into every arc. The committed
 SDC files call a helper of the sign-off tool to place the budgets at the mean
 clock arrival, so the hand-off SDC is the one that the timer writes back after
-reading them, and it stands alone. The kit has one set of extraction rules, so
+reading them, and it stands alone.
+
+In shift mode the timing step holds the SE pin of every scan flop at 1 and
+leaves ``scan_en`` free, because OpenSTA passes no clock edge through a clock
+gate whose test enable is held at 1, and every register behind a gate would be
+left unclocked. The delivered ``capim_td.shift.sdc`` is written back after this
+change, so it holds the SE pins in place of ``scan_en``. An OpenSTA-based
+top-level flow must read it with ``current_instance`` set to the block's
+instance and must not hold the net into the block's ``scan_en`` at 1 itself, or
+the gated registers are unclocked again. In both modes the step stops, with no
+report, when ``check_setup -verbose`` prints anything (an unclocked register or
+an unconstrained endpoint, for example).
+
+The kit has one set of extraction rules, so
 the three SPEF files hold the same extraction. The hand-off IR reports are the
 flow's own analysis at default activity. The figures that count against the
 limits are sign-off's, from its own extraction and workload power, under
@@ -378,13 +391,19 @@ and C14). With the stage's rule check the third gave SIGNOFF PASS (setup
 and ``make VARIANT=final handoff`` wrote every view from that database (run
 record: final drop, clock fix with the router's rule check, and sign-off).
 
-Three weaknesses of the views are known. The base's own timing report in
-shift mode at FF reads -0.8 ps (TNS -1.5 ps) on three port inputs
-(``cmp14_data[10]``, ``cmp14_data[11]`` and ``cmp15_valid``), where sign-off's
-timing of the same database reads +1.62 ps as the worst hold in that mode. The
-views carry OpenROAD's extraction, sign-off uses its own, and the eco stage
-repairs hold in the functional mode only. The final drop's report reads
-+1.9 ps there. The hand-off's IR reports read over 2% at the flow's default
+Three weaknesses of the views are known. The shift-mode timing reports of
+release 1.0 (``timing_shift_SS.rpt`` and ``timing_shift_FF.rpt`` of both
+revisions) were written with ``scan_en`` held at 1, so every register behind a
+clock gate was unclocked there and the chain paths between such registers are
+missing. On the base's placed database that hold leaves 20,995 endpoints
+unconstrained (run record: shift-mode hand-off timing and CI of both
+revisions). Their worst figures (base -0.8 ps at FF on three port inputs,
+final drop +1.9 ps) cover the ports and the ungated registers only, and are not
+comparable with sign-off's, whose shift-mode timing covers every register.
+Neither revision's shift-mode reports and shift SDC have been written again by
+the timing step described above, because the signed-off databases must first
+be rebuilt (about 6.5 hours a revision to GDS, most of it the detailed route).
+The hand-off's IR reports read over 2% at the flow's default
 activity for both revisions (base 2.15% and 2.20%, final drop 2.29% and 2.31%;
 see Power). The final drop's rtl check passed with 7 of its 74,963 compare
 points (registers ``u_place.recent``) resting on 20,000 random cycles rather

@@ -24,19 +24,12 @@ foreach mode [list $::env(MODE)] {
     verdict "$mode sdc read" [expr {!$read_error && !$unmatched}] \
         [expr {$read_error ? $message : "$unmatched warnings [string trim $sdc_text]"}]
 
-    # OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in shift the gated
-    # flops would read as unclocked here. Hold the flops' SE pins instead and leave the gates free.
     if {$mode eq "shift"} {
-        unset_case_analysis [get_ports scan_en]
-        set scan_flops [get_cells -filter {ref_name =~ SDF*} *]
-        set_case_analysis 1 [get_pins -of_objects $scan_flops -filter {lib_pin_name == SE}]
+        open_shift_gates
     }
 
-    sta::redirect_string_begin
-    check_setup -verbose
-    set setup_text [sta::redirect_string_end]
-    set problems [regexp -all -line {^Warning:.*} $setup_text]
-    verdict "$mode check_setup" [expr {$problems == 0}] [expr {$problems ? [string trim $setup_text] : "clean"}]
+    set problems [setup_problems]
+    verdict "$mode check_setup" [expr {$problems eq ""}] [expr {$problems ne "" ? $problems : "clean"}]
 }
 
 # Macros: inside the core, on the manufacturing grid, pins on M4 tracks, no overlap

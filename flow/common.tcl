@@ -47,6 +47,23 @@ proc set_parasitic_estimates {} {
     set_wire_rc -clock -layer M5
 }
 
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so with scan_en held every
+# register behind a clock gate is untimed in shift mode. Hold the scan flops' SE pins instead
+# and leave the gates' enables free.
+proc open_shift_gates {} {
+    unset_case_analysis [get_ports scan_en]
+    set scan_flops [get_cells -filter {ref_name =~ SDF*} *]
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter {lib_pin_name == SE}]
+}
+
+# Everything check_setup prints (unclocked registers, unconstrained endpoints, loops and the
+# rest); empty when the constraints time every register
+proc setup_problems {} {
+    sta::redirect_string_begin
+    check_setup -verbose
+    return [string trim [sta::redirect_string_end]]
+}
+
 proc open_stage {odb} {
     global sdc_file
     read_db $odb

@@ -55,7 +55,7 @@ define run_stage
 	tail -n 3 $(FLOW_BUILD)/$(1)/$(1).log; exit $$status
 endef
 
-.PHONY: bumps pins gates tree cts scan_hold grt drt eco route_fix clock_fix final gds handoff route congestion repair groute synth floorplan pdn taps scan global resize detail place report picture ci-place check-floorplan check-floorplan-test
+.PHONY: bumps pins gates tree cts scan_hold grt drt eco route_fix clock_fix final gds handoff route congestion repair groute synth floorplan pdn taps scan global resize detail place report picture ci-place check-floorplan check-floorplan-test shift-gate-test
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
@@ -312,7 +312,7 @@ picture: $(REPAIR) $(FLOW_DIR)/picture.tcl
 	ODB=$(REPAIR) IMAGE=$(FLOW_BUILD)/repair/capim_td.png QT_QPA_PLATFORM=offscreen $(OPENROAD) $(FLOW_DIR)/picture.tcl
 
 # CI: the flow through global placement, then the checks that fail it
-ci-place: $(GLOBAL) check-floorplan check-floorplan-test
+ci-place: $(GLOBAL) check-floorplan check-floorplan-test shift-gate-test
 	$(call run_stage,ci_func,$(GLOBAL),ci_checks.tcl,MODE=func)
 	$(call run_stage,ci_shift,$(GLOBAL),ci_checks.tcl,MODE=shift)
 
@@ -325,6 +325,13 @@ check-floorplan-test: $(GLOBAL) $(FLOW_DIR)/check_floorplan.tcl
 	    > $(FLOW_BUILD)/check_floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan passed a bad settings file"; exit 1; \
 	else grep -q "FAIL.*clu3" $(FLOW_BUILD)/check_floorplan_bad.log && echo "check_floorplan rejects the bad case"; fi
+
+# The hand-off's shift-mode timing must report a chain behind a clock gate held by scan_en.
+shift-gate-test: $(FLOW_DIR)/common.tcl tests/cases/shift_gate.tcl tests/cases/shift_gate.v
+	@mkdir -p $(FLOW_BUILD)/shift_gate
+	STAGE_DIR=$(FLOW_BUILD)/shift_gate $(OPENROAD) tests/cases/shift_gate.tcl > $(FLOW_BUILD)/shift_gate/shift_gate.log 2>&1 || \
+	  { tail -n 20 $(FLOW_BUILD)/shift_gate/shift_gate.log; exit 1; }
+	@tail -n 1 $(FLOW_BUILD)/shift_gate/shift_gate.log
 
 # Trial global route for congestion, from the detailed placement
 groute: $(REPAIR) $(FLOW_DIR)/groute.tcl

@@ -52,6 +52,9 @@ switch $step {
         read_one_corner $tag
         read_spef $stage_dir/$design.$tag.spef
         read_sdc $sdc_file
+        if {$mode eq "shift"} {
+            open_shift_gates
+        }
         if {$tag eq "SS"} {
             write_sdc -no_timestamp $stage_dir/$design.$mode.sdc
             set side max
@@ -59,9 +62,17 @@ switch $step {
             set side min
         }
 
+        # Every register clocked and every endpoint constrained, or no report
+        set problems [setup_problems]
+        if {$problems ne ""} {
+            puts $problems
+            error "$mode mode at $tag: check_setup is not clean"
+        }
+
         set report $stage_dir/timing_${mode}_$tag.rpt
         set out [open $report w]
         puts $out "$design, $mode mode at $tag, extracted parasitics\n"
+        puts $out "check_setup -verbose: clean\n"
         close $out
         report_worst_slack -$side -digits 1 >> $report
         report_tns -$side -digits 1 >> $report
