@@ -40,15 +40,21 @@ bench:
 
 final-src: $(FINAL_SRC)/.patched
 
+# A patch that fails to apply removes the whole copy. Its design.json would still name the base's
+# sources, and a sign-off run of the final drop would then pass on the base.
 $(FINAL_SRC)/.patched: $(FINAL_PATCHES) $(FINAL_INPUTS)
-	@test -f eco/final.patch || (echo "eco/final.patch is missing"; exit 1)
+	@for file in eco/final.patch eco/final_tb.patch; do \
+	  test -f $$file || { echo "$$file is missing"; exit 1; }; \
+	done
 	rm -rf $(FINAL_SRC)
 	mkdir -p $(FINAL_SRC)
 	cp -r rtl tb models constraints design.json $(FINAL_SRC)/
 	for file in $(FINAL_PATCHES); do \
-	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(FINAL_SRC) -i $$(realpath $$file) || exit 1; \
+	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(FINAL_SRC) -i $$(realpath $$file) || \
+	    { echo "$$file does not apply: $(FINAL_SRC) removed"; rm -rf $(FINAL_SRC); exit 1; }; \
 	done
-	python3 scripts/final_design.py design.json $(FINAL_SRC) > $(FINAL_SRC)/design.json
+	python3 scripts/final_design.py design.json $(FINAL_SRC) > $(FINAL_SRC)/design.json || \
+	  { rm -rf $(FINAL_SRC); exit 1; }
 	touch $@
 
 # Flow stages of the final drop hash the patched files, so the copy is made first.
@@ -65,11 +71,19 @@ model:
 early: $(GLOBAL)
 	$(SIGNOFF) run $(CONFIG) --early $(GLOBAL) --out build/signoff/early
 
+# CI runs each revision, the base's reports in build/signoff/ci-* and the final drop's in ci-final-*.
+ifeq ($(VARIANT),final)
+CI_REPORTS := build/signoff/ci-final
+ci-function: $(FINAL_SRC)/.patched
+else
+CI_REPORTS := build/signoff/ci
+endif
+
 ci-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) --only lock,design,bench,coverage,mutants --out $(CI_REPORTS)-function
 
 ci-early: $(GLOBAL)
-	$(SIGNOFF) run $(CONFIG) --early $(GLOBAL) --out build/signoff/ci-early
+	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) --early $(GLOBAL) --out $(CI_REPORTS)-early
 
 ci:
 	bash scripts/ci.sh

@@ -62,9 +62,16 @@ Open, each with its reason:
 - The hand-off's own IR reports read over 2% at the flow's default activity
   (base 2.15% and 2.20%, final drop 2.29% and 2.31%). Sign-off's figures at the
   workload's power are 1.72% and 1.68% for the base and 1.74% and 1.68% for the
-  final drop. The base's hand-off timing report in shift mode at FF reads
-  -0.8 ps on three port inputs, where sign-off reads +1.62 ps (Capim-TD
-  integration, Views).
+  final drop.
+- The shift-mode timing reports and shift SDC of release 1.0 were written with
+  `scan_en` held at 1, which leaves every register behind a clock gate
+  unclocked in OpenSTA, so the chain paths between those registers are missing
+  from them (20,995 unconstrained endpoints on the base's placed database). The
+  hand-off's timing step now holds the scan flops' SE pins instead and stops on
+  any `check_setup` warning, but neither revision's shift-mode views have been
+  written again with it, because the signed-off databases must first be rebuilt
+  (Capim-TD integration, Views; runs/, shift-mode hand-off timing and CI of
+  both revisions).
 - `make route_fix` (a buffer for a pin still over a slew or capacitance limit
   after the ECO) stays outside the chain to GDS (design review C10). Neither
   revision needs it.
@@ -102,7 +109,7 @@ is runs/, final drop, clock fix with the router's rule check, and sign-off.
 | equivalence, gate-level simulation | pass | equiv 6 of 6, gatesim 24 of 24 (sign-off) | equiv 6 of 6, gatesim 24 of 24 (sign-off) |
 | own checks | all pass | scan flush (16 chains, longest 1,527), xcheck, Vt mix (SLVT 0.0%), utilization, clock skew (22.7 and 15.2 ps), logic sources (runs/, base with long wires bounded, detailed route, ECO and own checks; flow of 3fe444e) | scan flush (16 chains, longest 1,563), xcheck, Vt mix (SLVT 0.08%), utilization, clock skew (24.9 and 21.0 ps), logic sources (runs/, final drop, clock fix with the router's rule check) |
 | detailed routing | clean, in memory | 0 violations in 5 h 6 min on 14 threads, peak 47.8 GB (design review C6) | 0 violations in 6 h 48 min, 12 GB swapped; clock fix: two rounds of about a minute on the scratch copy, then no rule check violation on the changed nets (runs/, final drop, clock fix with the router's rule check) |
-| hand-off views | every view from the signed-off database | all written, exit 0 (runs/, base with long wires bounded, sign-off run, hand-off views and router probe) | all written, exit 0, from the signed-off database (runs/, final drop, clock fix with the router's rule check) |
+| hand-off views | every view from the signed-off database | all written, exit 0 (runs/, base with long wires bounded, sign-off run, hand-off views and router probe); the shift-mode timing reports and SDC leave the gated registers unclocked and are not yet written again | all written, exit 0, from the signed-off database (runs/, final drop, clock fix with the router's rule check); the same weakness in shift mode |
 | protocol models | no error | both pass (`make model`) | the same models cover the final drop's protocols (specification) |
 
 The first full pass was routed from the RTL of commit 35f83a0, one change before
@@ -128,14 +135,23 @@ of OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` installs rumur from Debia
 | `make bumps` | checks that the committed bump feed points match the power grid |
 | `make checks` | the project's own checks on the final database: scan flush, four-state reset check, Vt mix, utilization, clock skew, and on the placed databases that the scan stitches keep every logic source (each has a `-test` target that feeds it a bad input) |
 | `make signoff` | both revisions, base first, from a clean checkout to GDS, `signoff run` in full, the hand-off views and the own checks; not part of CI. For one revision it needs about 11 hours on this machine (about 6.5 to GDS, 5 of them the detailed route, and about 5 for sign-off), so it has not run in one go: both revisions' figures come from `make gds` and `signoff run` in one clean clone, resumed by the stages' content stamps |
-| `make handoff` | a revision's hand-off views from its final database: GDS, LEF, netlists, Liberty at SS, TT and FF (a session each), SPEF, SDC per mode, extracted timing and IR reports, and the pin table check (Capim-TD integration, Views) |
+| `make handoff` | a revision's hand-off views from its final database: GDS, LEF, netlists, Liberty at SS, TT and FF (a session each), SPEF, SDC per mode, extracted timing and IR reports, and the pin table check (Capim-TD integration, Views). The timing step stops when `check_setup -verbose` prints anything, and `make shift-gate-test` shows it stopping on a clock gate held by `scan_en` |
 | `make final-src` | the final drop's sources in build/final/src: the base with the patches in eco/ applied |
 | `make ci` | what CI runs (`.ci/run` calls it) |
 
-CI runs `.ci/run`, which calls `make ci`: `signoff run --only
-lock,design,bench,coverage,mutants`, the flow through global placement with its
-constraint, macro and supply checks and the floorplan check, and `signoff run
---early` on the placed database. It closes with a line `N passed, N failed`.
+CI runs `.ci/run`, which calls `make ci` and checks both revisions, one after
+the other. For the base it runs `signoff run --only
+lock,design,bench,coverage,mutants`, the flow through global placement in
+build/ci with its constraint, macro and supply checks, the floorplan check and
+the shift-gate test, and `signoff run --early` on the placed database. For the
+final drop it first makes build/final/src again from the base with the patches
+in eco/. A patch that does not apply fails that step and the three after it.
+The final drop then gets the same function checks with `-D variant=final`, the
+same flow and checks in build/ci-final, and the early check on its placed
+database. CI leaves out everything that needs a routed database, such as gate
+simulation, timing, layout, the decks and the check that holds the final
+drop's pins and outline to the routed base. A run takes about 40 minutes, 12 of
+them for the final drop, and closes with a line `N passed, N failed`.
 
 Flow stages follow the content of their inputs, not their dates, so a changed
 comment in a stage script reruns that stage and the ones after it. Detailed
