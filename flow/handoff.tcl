@@ -78,6 +78,15 @@ switch $step {
         report_tns -$side -digits 1 >> $report
         report_checks -path_delay $side -group_path_count 50 -endpoint_path_count 1 \
             -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
+
+        # Chain paths, QN to the next SI, which port paths can push out of the list above
+        if {$mode eq "shift"} {
+            set si_pins [get_pins -of_objects [get_cells -filter {ref_name =~ SDF*} *] -filter {lib_pin_name == SI}]
+            set out [open $report a]
+            puts $out "\nChain paths: [llength $si_pins] scan flop SI pins, worst five of each clock"
+            close $out
+            report_checks -path_delay $side -to $si_pins -group_path_count 5 -format end -digits 1 >> $report
+        }
         report_worst_slack -$side -digits 1
         report_tns -$side -digits 1
     }
