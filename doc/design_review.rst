@@ -11,8 +11,9 @@ changed for the final drop, made apart from the change and against the
 requirements. Rows C1 to C7 come from a read of the base's second routed pass,
 its sign-off run and the flow, before the base was closed, rows C8 and C9
 from the sign-off run of the base in the frozen outline, row C10 from the
-sign-off run of its rebuild, and rows C13 and C14 from the final drop's sign-off
-runs.
+sign-off run of its rebuild, rows C13 and C14 from the final drop's sign-off
+runs, and rows C15 and C16 from a read of the hand-off views and CI after
+release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -472,3 +473,31 @@ runs.
        SIGNOFF PASS.
      - Run record: final drop, clock fix with the router's rule check, and
        sign-off.
+   * - C15
+     - The hand-off's timing step read the shift constraints with ``scan_en``
+       held at 1. OpenSTA passes no clock edge through an ICG whose SE is held
+       at 1, so in the shift-mode reports and the delivered shift SDC of both
+       revisions every register behind a clock gate was unclocked, and the
+       chain paths between such registers were missing (20,995 unconstrained
+       endpoints on the base). The reports' worst figures covered the ports
+       and the ungated registers only.
+     - serious
+     - The step holds the scan flops' SE pins at 1 and leaves ``scan_en`` free,
+       as the CI constraint check does, and stops when ``check_setup
+       -verbose`` prints anything. The shift SDC that it writes back carries
+       the same case analysis, and the Capim-TD integration says how a
+       top-level flow must apply it. Both revisions' shift-mode reports were
+       written again from their rebuilt signed-off databases.
+     - ``make shift-gate-test``; run record: shift-mode hand-off timing and CI
+       of both revisions.
+   * - C16
+     - CI ran the base alone. A change that stopped ``eco/final.patch`` or
+       ``eco/final_tb.patch`` from applying, or that broke the final drop's
+       testbench, passed, and a failed patch left a copy whose
+       ``design.json`` named the base's files, so a final-drop bench run
+       passed on the base.
+     - serious
+     - ``make ci`` makes the final drop's sources again and runs its function
+       checks, the flow through global placement and the early check. A patch
+       that does not apply removes the copy and fails the final drop's steps.
+     - Run record: shift-mode hand-off timing and CI of both revisions.

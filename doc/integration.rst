@@ -391,19 +391,24 @@ and C14). With the stage's rule check the third gave SIGNOFF PASS (setup
 and ``make VARIANT=final handoff`` wrote every view from that database (run
 record: final drop, clock fix with the router's rule check, and sign-off).
 
-Three weaknesses of the views are known. The shift-mode timing reports of
-release 1.0 (``timing_shift_SS.rpt`` and ``timing_shift_FF.rpt`` of both
-revisions) were written with ``scan_en`` held at 1, so every register behind a
-clock gate was unclocked there and the chain paths between such registers are
-missing. On the base's placed database that hold leaves 20,995 endpoints
-unconstrained (run record: shift-mode hand-off timing and CI of both
-revisions). Their worst figures (base -0.8 ps at FF on three port inputs,
-final drop +1.9 ps) cover the ports and the ungated registers only, and are not
-comparable with sign-off's, whose shift-mode timing covers every register.
-Neither revision's shift-mode reports and shift SDC have been written again by
-the timing step described above, because the signed-off databases must first
-be rebuilt (about 6.5 hours a revision to GDS, most of it the detailed route).
-The hand-off's IR reports read over 2% at the flow's default
+The shift-mode timing reports and shift SDC of release 1.0 were written with
+``scan_en`` held at 1 and leave every register behind a clock gate unclocked
+(design review C15). The views of the current tree were written again by the
+timing step described above, from both revisions' databases rebuilt from the
+committed files. No full sign-off run was made on the rebuilds, but every
+figure compared with the signed-off runs' records came out the same, from the
+router's violation counts and the functional-mode timing of the hand-off to
+sign-off's size check (run record: shift-mode hand-off timing and CI of both
+revisions).
+
+Three weaknesses of the views are known. The base's shift-mode report at FF
+reads -0.8 ps (TNS -1.6 ps) on four port inputs (``cmp14_data[10]``,
+``cmp14_data[11]``, ``cmp15_valid`` and ``exp_data[100]``), where sign-off's
+timing of the same database reads +1.62 ps as the worst hold in that mode. The
+views carry OpenROAD's extraction, sign-off uses its own, and the eco stage
+repairs hold in the functional mode only. The final drop's report reads
++1.4 ps there, and the worst chain paths read +1.7 ps in the base and +2.2 ps
+in the final drop. The hand-off's IR reports read over 2% at the flow's default
 activity for both revisions (base 2.15% and 2.20%, final drop 2.29% and 2.31%;
 see Power). The final drop's rtl check passed with 7 of its 74,963 compare
 points (registers ``u_place.recent``) resting on 20,000 random cycles rather

@@ -269,3 +269,12 @@ stage says otherwise. Overflow and DRC are given once routing has run.
      - none
      - SIGNOFF PASS, 29 groups in 20,530 s: routing 5 of 5 (0 router violations), clocks 16 of 16 (30.96 ps), drc 3 of 3, lvs 7 of 7, IR 1.74% and 1.68%
      - 22,824 um2 of cells, 56.9% with macros
+   * - both revisions rebuilt, shift-mode hand-off timing and CI (record: shift-mode hand-off timing and CI of both revisions)
+     - 5d7e691, and with the final drop's patch
+     - ``make gds`` of both revisions from the committed files (same router counts, ECO swaps and clock fix as the signed-off runs); hand-off views with the shift-mode timing step corrected; CI with the final drop
+     - +14.4 and +8.7 (flow's extraction)
+     - 0
+     - +1.6 and +1.4 in func mode; shift mode -0.8 (four port inputs) and +1.4, chain paths +1.7 and +2.2
+     - none
+     - router clean (5,987 s and 6,559 s), 0 antenna violations; ``signoff run --only size`` 109,012 and 122,641 logic cells, ``--only frozen`` 3 of 3 (PARTIAL runs); CI 7 of 7 in 1,579 s
+     - as signed off

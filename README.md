@@ -32,10 +32,13 @@ Outline):
 
 `make handoff` has written every hand-off view of both revisions from the
 signed-off databases (Capim-TD integration, Views), and the own checks pass on
-both.
+both. The shift-mode timing reports and shift SDC of that release leave the
+gated registers unclocked (design review C15). Both revisions' databases were
+later rebuilt from the committed files, and the corrected views were written
+from them.
 
 Closed: both revisions' sign-off, the frozen outline and pin placement, the
-hand-off views, and design review rows C10, C12, C13 and C14.
+hand-off views, and design review rows C10, C12, C13, C14, C15 and C16.
 
 Open, each with its reason:
 
@@ -63,15 +66,16 @@ Open, each with its reason:
   (base 2.15% and 2.20%, final drop 2.29% and 2.31%). Sign-off's figures at the
   workload's power are 1.72% and 1.68% for the base and 1.74% and 1.68% for the
   final drop.
-- The shift-mode timing reports and shift SDC of release 1.0 were written with
-  `scan_en` held at 1, which leaves every register behind a clock gate
-  unclocked in OpenSTA, so the chain paths between those registers are missing
-  from them (20,995 unconstrained endpoints on the base's placed database). The
-  hand-off's timing step now holds the scan flops' SE pins instead and stops on
-  any `check_setup` warning, but neither revision's shift-mode views have been
-  written again with it, because the signed-off databases must first be rebuilt
-  (Capim-TD integration, Views; runs/, shift-mode hand-off timing and CI of
-  both revisions).
+- The base's hand-off timing report in shift mode at FF reads -0.8 ps (TNS
+  -1.6 ps) on four port inputs, where sign-off reads +1.62 ps. The hand-off
+  reads OpenROAD's extraction, and the eco stage repairs hold in the
+  functional mode only (Capim-TD integration, Views).
+- The shift-mode timing reports and shift SDC delivered with release 1.0 leave
+  every register behind a clock gate unclocked (design review C15). The
+  current tree's were written again from both revisions' databases, rebuilt
+  from the committed files, which repeat every figure compared with the
+  signed-off runs. No full sign-off run was made on the rebuilds (runs/,
+  shift-mode hand-off timing and CI of both revisions).
 - `make route_fix` (a buffer for a pin still over a slew or capacitance limit
   after the ECO) stays outside the chain to GDS (design review C10). Neither
   revision needs it.
@@ -109,7 +113,7 @@ is runs/, final drop, clock fix with the router's rule check, and sign-off.
 | equivalence, gate-level simulation | pass | equiv 6 of 6, gatesim 24 of 24 (sign-off) | equiv 6 of 6, gatesim 24 of 24 (sign-off) |
 | own checks | all pass | scan flush (16 chains, longest 1,527), xcheck, Vt mix (SLVT 0.0%), utilization, clock skew (22.7 and 15.2 ps), logic sources (runs/, base with long wires bounded, detailed route, ECO and own checks; flow of 3fe444e) | scan flush (16 chains, longest 1,563), xcheck, Vt mix (SLVT 0.08%), utilization, clock skew (24.9 and 21.0 ps), logic sources (runs/, final drop, clock fix with the router's rule check) |
 | detailed routing | clean, in memory | 0 violations in 5 h 6 min on 14 threads, peak 47.8 GB (design review C6) | 0 violations in 6 h 48 min, 12 GB swapped; clock fix: two rounds of about a minute on the scratch copy, then no rule check violation on the changed nets (runs/, final drop, clock fix with the router's rule check) |
-| hand-off views | every view from the signed-off database | all written, exit 0 (runs/, base with long wires bounded, sign-off run, hand-off views and router probe); the shift-mode timing reports and SDC leave the gated registers unclocked and are not yet written again | all written, exit 0, from the signed-off database (runs/, final drop, clock fix with the router's rule check); the same weakness in shift mode |
+| hand-off views | every view from the signed-off database | all written again from the rebuilt database, exit 0; shift mode: setup +891.1 ps, hold -0.8 ps on four port inputs, chain paths +1.7 ps (runs/, shift-mode hand-off timing and CI of both revisions) | all written again from the rebuilt database, exit 0; shift mode: setup +889.0 ps, hold +1.4 ps, chain paths +2.2 ps (the same record) |
 | protocol models | no error | both pass (`make model`) | the same models cover the final drop's protocols (specification) |
 
 The first full pass was routed from the RTL of commit 35f83a0, one change before
@@ -150,8 +154,9 @@ The final drop then gets the same function checks with `-D variant=final`, the
 same flow and checks in build/ci-final, and the early check on its placed
 database. CI leaves out everything that needs a routed database, such as gate
 simulation, timing, layout, the decks and the check that holds the final
-drop's pins and outline to the routed base. A run takes about 40 minutes, 12 of
-them for the final drop, and closes with a line `N passed, N failed`.
+drop's pins and outline to the routed base. A run in a clean clone took
+1,579 s, 809 s of it for the final drop (runs/, shift-mode hand-off timing and
+CI of both revisions), and closes with a line `N passed, N failed`.
 
 Flow stages follow the content of their inputs, not their dates, so a changed
 comment in a stage script reruns that stage and the ones after it. Detailed
