@@ -364,9 +364,10 @@ leaves ``scan_en`` free, because OpenSTA passes no clock edge through a clock
 gate whose test enable is held at 1, and every register behind a gate would be
 left unclocked. The delivered ``capim_td.shift.sdc`` is written back after this
 change, so it holds the SE pins in place of ``scan_en``. An OpenSTA-based
-top-level flow must read it with ``current_instance`` set to the block's
-instance and must not hold the net into the block's ``scan_en`` at 1 itself, or
-the gated registers are unclocked again. In both modes the step stops, with no
+top-level flow must apply its ``set_case_analysis`` lines on SE pins with
+``current_instance`` set to the block's instance, and must not hold the net
+into the block's ``scan_en`` at 1 itself, or the gated registers are unclocked
+again. In both modes the step stops, with no
 report, when ``check_setup -verbose`` prints anything (an unclocked register or
 an unconstrained endpoint, for example).
 

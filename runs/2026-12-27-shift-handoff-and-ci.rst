@@ -242,6 +242,10 @@ ended::
      - 86 s
      - as for the base
 
+A second run, in a clean clone of commit cfd7a9c beside the hand-off runs,
+passed all seven steps in 1,161 s (function 173 s, place 304 s, early 80 s,
+final-src 0 s, final-function 200 s, final-place 326 s, final-early 78 s).
+
 The lock group reads "not applicable" in that clone, which has no locked copy
 of the limits beside it to compare with. CI still leaves out everything that needs a routed database, the final drop's
 ``[frozen]`` items among them (``frozen.start`` is the routed base's database,

@@ -276,5 +276,5 @@ stage says otherwise. Overflow and DRC are given once routing has run.
      - 0
      - +1.6 and +1.4 in func mode; shift mode -0.8 (four port inputs) and +1.4, chain paths +1.7 and +2.2
      - none
-     - router clean (5,987 s and 6,559 s), 0 antenna violations; ``signoff run --only size`` 109,012 and 122,641 logic cells, ``--only frozen`` 3 of 3 (PARTIAL runs); CI 7 of 7 in 1,579 s
+     - router clean (5,987 s and 6,559 s), 0 antenna violations; ``signoff run --only size`` 109,012 and 122,641 logic cells, ``--only frozen`` 3 of 3 (PARTIAL runs); CI 7 of 7 in 1,579 s and 1,161 s
      - as signed off

@@ -154,9 +154,10 @@ The final drop then gets the same function checks with `-D variant=final`, the
 same flow and checks in build/ci-final, and the early check on its placed
 database. CI leaves out everything that needs a routed database, such as gate
 simulation, timing, layout, the decks and the check that holds the final
-drop's pins and outline to the routed base. A run in a clean clone took
-1,579 s, 809 s of it for the final drop (runs/, shift-mode hand-off timing and
-CI of both revisions), and closes with a line `N passed, N failed`.
+drop's pins and outline to the routed base. A run in a clean clone of commit
+cfd7a9c took 1,161 s, 604 s of it for the final drop (runs/, shift-mode
+hand-off timing and CI of both revisions), and closes with a line `N passed, N
+failed`.
 
 Flow stages follow the content of their inputs, not their dates, so a changed
 comment in a stage script reruns that stage and the ones after it. Detailed
