@@ -55,7 +55,10 @@ Rebuilt databases
 The databases of both revisions are build products, and the signed-off ones
 were not on the machine any more, so both were rebuilt from the committed files
 by ``make VARIANT=base gds`` and ``make VARIANT=final gds`` (8 threads a stage
-and 14 for the router, as the flow's settings pin them). No byte hash of the
+and 14 for the router, as the flow's settings pin them). The tree moved from
+6b86fc8 to cfd7a9c during the runs. No stage script changed, and the two procs
+added to ``flow/common.tcl`` are called only by the hand-off's timing step and
+the CI constraint check. No byte hash of the
 signed-off databases had been kept. The rebuilds are taken as the signed-off
 databases because every figure compared with the records of those runs came
 out the same:
