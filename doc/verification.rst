@@ -59,7 +59,10 @@ retirement, or on a cycle budget.
        payload store while six payload buffer entries are held (below).
    * - ``bad_completions``
      - Completions for every unissued slot, early completions, duplicates and
-       pairs on two ports in one cycle.
+       pairs on two ports in one cycle. Then ``STATUS``: a write of ``FFFF``
+       to ``CLUSTER_ENABLE`` leaves ``COMPLETION_ERROR`` set, a write of zero
+       leaves it set and a write of one clears it. A completion error that
+       follows a clearing write, with no access between them, sets it again.
    * - ``group_sizes``
      - Groups of 4 to 16 batches with 32-byte payloads in order. Each rate must
        reach 95% of the lower of ``B/3`` and ``LANES`` batches per cycle. Then
@@ -449,3 +452,13 @@ with the final drop's in parentheses.
     specification states is still met (the ``workload`` rate falls from 2,792
     to 2,777 per kcycle). The backlog drain above catches it, at 442 cycles in
     the base and 446 in the final drop against the limit of 432.
+
+Outside the draws: ``u_ctrl``, the condition of the ``STATUS`` update inverted to ``!(write_status)``
+    A ``STATUS`` write then clears nothing, and in every cycle without one
+    the bits set in the last APB access's write data are cleared. A read
+    carries write data of zero, so the reads that follow each ``STATUS`` write
+    see the same values as in the design. ``bad_completions`` writes ``FFFF``
+    to ``CLUSTER_ENABLE`` while ``COMPLETION_ERROR`` is set, and raises a
+    completion error after a clearing write with no access between them. Each
+    of the two reads ``STATUS`` as zero on the mutant, where one is expected,
+    in the base and in the final drop. Caught.

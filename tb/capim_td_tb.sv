@@ -1857,6 +1857,7 @@ module capim_td_tb;
 
   task automatic run_bad_completions();
     bit [31:0] data;
+    longint errors_before;
     configure_traffic();
     latency_min = 40;
     latency_max = 100;
@@ -1881,10 +1882,25 @@ module capim_td_tb;
     finish_run();
     $display("bad completions: %0d dropped, %0d pairs taken in one cycle", expected_completion_errors, pairs_same_cycle);
     if (pairs_same_cycle == 0) fail("bad completions: no pair of completions arrived in the same cycle");
+    // STATUS is sticky: a write of ones to another register leaves it set
+    write_cluster_enable(16'hFFFF);
+    apb_expect(ADDR_STATUS, 32'h1, "STATUS after writing FFFF to CLUSTER_ENABLE");
     apb_write(ADDR_STATUS, 32'h0);
     apb_expect(ADDR_STATUS, 32'h1, "STATUS after writing zero");
     apb_write(ADDR_STATUS, 32'h1);
     apb_expect(ADDR_STATUS, 32'h0, "STATUS after clearing");
+    // An error after a clear sets the bit again and it stays set. No access comes
+    // between the clearing write and the error.
+    errors_before = expected_completion_errors;
+    apb_write(ADDR_STATUS, 32'h1);
+    inject_early(0);
+    if (expected_completion_errors == errors_before)
+      fail("bad completions: no completion error injected after the clear");
+    wait_cycles(64);
+    apb_expect(ADDR_STATUS, 32'h1, "STATUS after a completion error that follows a clear");
+    apb_expect(ADDR_COMPLETION_ERRORS, 32'(expected_completion_errors), "COMPLETION_ERRORS after the clear");
+    apb_write(ADDR_STATUS, 32'h1);
+    apb_expect(ADDR_STATUS, 32'h0, "STATUS after clearing again");
   endtask
 
   task automatic run_group_sizes();
