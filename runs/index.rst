@@ -278,3 +278,12 @@ stage says otherwise. Overflow and DRC are given once routing has run.
      - none
      - router clean (5,987 s and 6,559 s), 0 antenna violations; ``signoff run --only size`` 109,012 and 122,641 logic cells, ``--only frozen`` 3 of 3 (PARTIAL runs); CI 7 of 7 in 1,579 s and 1,161 s
      - as signed off
+   * - STATUS checks in the bench (record: STATUS checks in the bench)
+     - 5d7e691, and with the final drop's patch
+     - bench, coverage and mutants on the RTL; CI of b3b8f2e
+     - not timed
+     -
+     -
+     -
+     -
+     - no layout run

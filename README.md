@@ -79,6 +79,11 @@ Open, each with its reason:
 - `make route_fix` (a buffer for a pin still over a slew or capacitance limit
   after the ECO) stays outside the chain to GDS (design review C10). Neither
   revision needs it.
+- The bench's two `STATUS` checks at the end of `bad_completions` came after
+  both sign-off runs. CI runs the bench, coverage and mutants with them on
+  both revisions' RTL. Gate-level simulation of the changed bench on the
+  netlists was not run, because the routed databases are not on this machine
+  (runs/, STATUS checks in the bench).
 - Mutant survivors and the bench's limits are listed in the Capim-TD
   verification.
 
@@ -155,9 +160,8 @@ same flow and checks in build/ci-final, and the early check on its placed
 database. CI leaves out everything that needs a routed database, such as gate
 simulation, timing, layout, the decks and the check that holds the final
 drop's pins and outline to the routed base. A run in a clean clone of commit
-cfd7a9c took 1,161 s, 604 s of it for the final drop (runs/, shift-mode
-hand-off timing and CI of both revisions), and closes with a line `N passed, N
-failed`.
+b3b8f2e took 2,077 s, 1,139 s of it for the final drop (runs/, STATUS checks in
+the bench), and closes with a line `N passed, N failed`.
 
 Flow stages follow the content of their inputs, not their dates, so a changed
 comment in a stage script reruns that stage and the ones after it. Detailed
